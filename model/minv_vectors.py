@@ -171,6 +171,16 @@ def degenerate_grams(rng):
     m[7, 0] = -352j
     cases.append(("pivot 11 with entry (0,7) 352j, U(0,7) rounds to 2^19", word_of(m)))
 
+    # X(4,6) rounds up from an exact tie, -3705.5 LSB, after an odd first
+    # product. The word was found by a search over Grams drawn like the update
+    # set, which is too long to repeat here.
+    tie = int(
+        "fa87ede5f409829a6385d14b2afdd924f2f7cb7fe30db002"
+        "f8b0950a508afb6ef310707305cefcff3fd6e6b10b002e27"
+        "e35fecfe6fb909df5ff660b3010f30f20025fc2fcd037041"
+        "ffd03b18802bf04115121109fd805efa902608df2e05efe2", 16)
+    cases.append(("X(4,6) on a rounding tie after an odd partial sum", tie))
+
     return cases
 
 
