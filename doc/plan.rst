@@ -332,24 +332,30 @@ The lane size is set so that cells, taps and SRAMs fill 53% of the core,
 from the synthesized area, as follows.
 
 * SRAMs: 6 x 16.72 x 84.0 = 8,427 um2.
-* Cells: 28,528 um2 after synthesis with scan flops.
-* Taps and end caps: about 18,500 of 0.0146 um2, one every 25 um in each
-  row and one at each end of each row segment = 270 um2.
-* Core: (8,427 + 28,528 + 270) / 0.53 = 70,236 um2. At 1.75:1 the core is
-  350.78 x 200.34 um, rounded to whole sites and row pairs, and the die with
-  its margins is 351.648 x 203.580 um. The abstract of the lane is
-  351.648 x 204.120 um, which the top uses.
+* Cells: 29,446 um2 after synthesis with scan flops.
+* Taps and end caps: about 18,800 of 0.0146 um2, one every 25 um in each
+  row and one at each end of each row segment = 274 um2.
+* Core: (8,427 + 29,446 + 274) / 0.53 = 71,975 um2. At 1.75:1 the core is
+  354.9 x 202.8 um, rounded to whole sites and row pairs 355.104 x
+  203.040 um, and the die with its margins is 355.968 x 206.280 um.
 
 The pin edge of the lane faces the spine. Its six SRAMs stand along the
 opposite edge, flush with the core edge and with their long side
 perpendicular to it, in three pairs whose pin edges face each other across a
-12 um channel. One macro of
-each pair is mirrored (MY) for this. A pair is 16.72 + 12 + 16.72 =
-45.44 um wide, so the three pairs leave 350.8 - 3 x 45.44 = 214.5 um of the
-width for the two gaps between them, and the band between the SRAMs and the
-spine edge is 200.3 - 84 = 116.3 um deep. The wrappers sit in the pin channels.
-The compute units sit in the band and in the gaps, and the port registers
-along the spine edge.
+12 um channel. One macro of each pair is mirrored (MY) for this. A pair is
+16.72 + 12 + 16.72 = 45.44 um wide. The pairs stand side by side, 1.08 um
+apart, in one row of 138.5 um centred on the south edge, which leaves
+108.3 um of logic west and east of the row. The band between the SRAMs and
+the spine edge is 203.0 - 84.0 = 119.0 um deep. The wrappers sit in the pin
+channels, the compute units west and east of the row and in the band, and
+the port registers along the spine edge.
+
+The pairs were first spread along the edge, with two gaps of 106 um for
+logic between them. The logic on either side of the middle pair then had to
+cross it, above the M4 blockage of its SRAMs, and the first global route of
+the lane overflowed there (run lane_grt_1). In one row the SRAMs are passed
+only by the wiring of the store, and the logic on either side joins through
+the band.
 
 6.2 Top
 -------

@@ -5,9 +5,11 @@
 # Six SRAMs in three pairs, west to east in the order of the word bits
 # they hold (the generate index of their wrapper). In each pair the west
 # SRAM is mirrored (MY), so both pin edges face a 12 um channel that holds
-# the two wrappers. The outer pairs are flush with the west and east core
-# edges and the middle pair is centred, which leaves two equal gaps for
-# logic. Every SRAM is flush with the south core edge.
+# the two wrappers. The pairs stand side by side in one row centred on the
+# south core edge, so that the logic west and east of the row joins over
+# it through the band below the spine edge. With the pairs spread out, the
+# wiring between the gaps crossed the middle pair and global routing
+# overflowed there. Every SRAM is flush with the south core edge.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -39,17 +41,19 @@ set sram_width  [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 set channel     12.0
 set pair_width  [expr {2 * $sram_width + $channel}]
-set gap         [expr {($core_ux - $core_lx - 3 * $pair_width) / 2}]
-if {$gap < 14.0} {
-  utl::error FLW 7403 [format "macros: gaps of %.2f um between the pairs, 14 um at least" $gap]
-}
 
-# Offsets snap to two sites so that the channel rows keep whole sites.
-set snap 0.108
-set pair_x [list \
-  $core_lx \
-  [expr {$core_lx + round(($pair_width + $gap) / $snap) * $snap}] \
-  [expr {$core_ux - $pair_width}]]
+# Pairs stand 1.08 um apart, less than two halos, so no row is left
+# between them. Offsets snap to two sites so that the channel rows keep
+# whole sites.
+set snap      0.108
+set spacing   1.08
+set pair_step [expr {ceil(($pair_width + $spacing) / $snap) * $snap}]
+set row_width [expr {2 * $pair_step + $pair_width}]
+set row_x     [expr {$core_lx + round(($core_ux - $core_lx - $row_width) / 2 / $snap) * $snap}]
+if {$row_x - $core_lx < 14.0} {
+  utl::error FLW 7403 [format "macros: %.2f um of logic west of the SRAM row, 14 um at least" [expr {$row_x - $core_lx}]]
+}
+set pair_x [list $row_x [expr {$row_x + $pair_step}] [expr {$row_x + 2 * $pair_step}]]
 
 foreach pair {0 1 2} {
   set x [lindex $pair_x $pair]
