@@ -37,6 +37,6 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $count -en
   set depth [expr {max([llength $cells] - 2, 0)}]
   puts $out [format "%.1f %.1f %d %s %s" \
     [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end data_arrival_time]] \
-    $depth [get_full_name [lindex $pins 0]] [get_full_name [$path_end pin]]]
+    $depth [get_full_name [lindex $pins end]] [get_full_name [$path_end pin]]]
 }
 close $out

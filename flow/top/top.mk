@@ -62,6 +62,9 @@ top-place: top-floorplan
 	@mkdir -p $(TOP_WORK)/scan
 	$(TOP_ORFS) place place_repair_timing
 
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_WORK)/synth.done $(TOP_WORK)/settings.stamp
+	$(MAKE) --no-print-directory top-place
+
 # One global route of the placed top, for the spine's congestion. The clock
 # is routed as an ideal net because the trunk is not built yet.
 top-grt: top-place
