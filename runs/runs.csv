@@ -22,3 +22,8 @@ top_grt_9b,2026-12-24,203ffad,minv_top,3_7 global route,-21.0 (functional),-0.05
 top_grt_9c,2026-12-24,203ffad,minv_top,3_7 global route,-2.7 (functional),-0.003 (functional),not read,1973,not run,not read,not read,lane pins every twelfth track and spine density 0.35; taken
 lane_grt_1,2026-12-24,507e183,minv_lane,5_1 global route (not ended),not read,not read,not read,124 after 25 rounds (24328 after 5 in the first try),not run,not read,about 257000 placed,overflow at the middle SRAM pair; reserve lowered; router restarted its rounds after dropping a clock NDR
 lane_place_4,2026-12-24,7cdb4d7,minv_lane,3_place (detailed placement),-88.5,-2.29,not read,GPL final overflow 0.192,not run,not read,222411 synthesized,pins on every twelfth track; accumulator sum of unit 4 spread by global placement
+lane_place_5,2026-12-24,2923cba,minv_lane,3_place (detailed placement),-94.5,-11.9,not read,GPL final overflow 0.195,not run,not read,222411 synthesized,SRAM pairs in one row centred on the south edge; multiply-accumulate round stage of unit 0 and reciprocal quotients
+lane_cts_2,2026-12-24,2923cba,minv_lane,4_cts (tree and hold repair),-271.5,-434.8,-38.2,not run,not run,not read,not read,15381 hold buffers; 15291 of 15642 failing endpoints start at scan_en; register paths alone -139.5 ps and -9.5 ns
+lane_grt_2,2026-12-24,2923cba,minv_lane,5_1 global route (stopped by GRT-0116),not read,not read,not read,1449 after 5 rounds; 5 after 30,not run,not read,not read,SRAM row routes; 5 gcells left at the row's north edge stopped the flow
+top_route_2,2026-12-24,d89e4f7,minv_top,5_route (detailed route ended),-856.3 at global route (-471.6 after the tree),-111.9 at global route,-817.7 at global route,7186,275 (266 shorts on M6),not read,not read,lane views from run lane_place_5; 3453 hold buffers; lane pins at 605-611 ps SS
+lane_place_8,2026-12-24,not committed,minv_lane,3_place (detailed placement),-147.1,-23.1,not read,not read,not run,not read,not read,accumulator select copied per quarter word; placed worse in unit 1's accumulator loop; not taken

@@ -30,6 +30,12 @@ export HOLD_SLACK_MARGIN      = 15
 # takes the lane's own.
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/grt_pre.tcl
 
+# After its 30 rounds the global router left 5 gcells over capacity by
+# one track each, at the north edge of the SRAM row, and stopped the flow
+# (run lane_grt_2). Such a remainder is left to the detailed router, whose
+# own violation count and sign-off's routing check judge the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # Slew, load and hold were repaired after placement and after the tree.
 # The setup repair at this stage is left out for the time it takes.
 export SKIP_INCREMENTAL_REPAIR = 1
