@@ -40,7 +40,7 @@ LANE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LANE_SYNTH_INPUTS = $(if $(LANE_RTL_OVERRIDE),$(LANE_RTL_OVERRIDE),$(LANE_RTL)) \
   $(LANE_CONFIG) flow/lane/rtl.mk \
-  constraints/minv_lane.flow.sdc flow/common/derate.tcl flow/common/scan_swap.tcl
+  constraints/minv_lane.flow.sdc constraints/minv_lane.impl.sdc flow/common/derate.tcl flow/common/scan_swap.tcl
 
 LANE_FLOORPLAN_INPUTS = flow/lane/core_size.tcl flow/lane/macros.tcl \
   flow/lane/tapcell.tcl flow/lane/pdn.tcl flow/lane/pins.tcl

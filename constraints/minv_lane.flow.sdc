@@ -1,5 +1,6 @@
 # ============================================================================
-# minv_lane.flow.sdc -- lane constraints for implementation
+# minv_lane.flow.sdc -- lane clock, port environment and budgets, derates
+# (read by both sign-off modes and by the implementation SDC)
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
@@ -40,17 +41,6 @@ set_input_delay  {*}$outside -max $input_budget  $data_inputs
 set_input_delay  {*}$outside -min 0              $data_inputs
 set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min 0              [all_outputs]
-
-# Scan enable
-# scan_en is held at 0 in functional mode and changes only in test, where
-# the clock runs at 100 MHz (twelve functional periods). The flow leaves it
-# free so that shift paths get hold repair, and gives it twelve periods for
-# setup, since at one period its fanout of every scan flop and clock gate
-# held about 15,000 endpoints 100 to 280 ps short and took over the setup
-# repair. Hold keeps the same-edge check. Sign-off holds scan_en constant
-# in each mode by case analysis and needs no exception.
-set_multicycle_path -setup 12 -from [get_ports scan_en]
-set_multicycle_path -hold  11 -from [get_ports scan_en]
 
 # ============================================================================
 # Derates

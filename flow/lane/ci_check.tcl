@@ -32,7 +32,7 @@ proc ::ci_fail {message} {
 foreach sdc {
   constraints/minv_lane.func.sdc
   constraints/minv_lane.shift.sdc
-  constraints/minv_lane.flow.sdc
+  constraints/minv_lane.impl.sdc
 } {
   if {![file exists $sdc]} {
     ::ci_fail "$sdc is missing"

@@ -16,7 +16,7 @@ COMMON_FLOW = flow/common
 include $(LANE_FLOW)/rtl.mk
 
 export VERILOG_FILES = $(LANE_RTL)
-export SDC_FILE      = constraints/minv_lane.flow.sdc
+export SDC_FILE      = constraints/minv_lane.impl.sdc
 
 ifneq ($(MAC_UNITS),)
 export VERILOG_TOP_PARAMS = MAC_UNITS $(MAC_UNITS)

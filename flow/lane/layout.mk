@@ -16,7 +16,7 @@ export POST_CTS_TCL           = $(LANE_FLOW)/cts_post.tcl
 # Timing repair runs in the hook, after the SDC is read again with the tree
 # built, because the port budgets count from the tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
-export LANE_SDC               = constraints/minv_lane.flow.sdc
+export LANE_SDC               = constraints/minv_lane.impl.sdc
 
 # Flat timing of a lane copy reads 4 to 6 ps worse in hold than the lane
 # alone, so hold is repaired to 15 ps.
