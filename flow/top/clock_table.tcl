@@ -63,7 +63,7 @@ proc top_clock_table {title file} {
 
   set taps {}
   foreach net [$block getNets] {
-    if {[regexp {^clk_tap_(\d+)$} [$net getName] -> column]} {
+    if {[regexp {^clk_tap_(\d+)_net$} [$net getName] -> column]} {
       lappend taps [list $column $net]
     }
   }

@@ -57,6 +57,8 @@ proc clock_site_taken {left bottom right top} {
 }
 
 # A trunk buffer, fixed at the free site nearest (x, y)
+# Its output net takes the buffer's name with _net, because a Verilog
+# netlist can't hold a wire and an instance of the same name.
 proc clock_trunk_buffer {name x y input_net} {
   set inst [odb::dbInst_create $::clock_block $::clock_trunk_master $name]
   lassign [clock_free_site $x $y [$::clock_trunk_master getWidth]] left bottom orient
@@ -66,7 +68,7 @@ proc clock_trunk_buffer {name x y input_net} {
   set box [$inst getBBox]
   lappend ::clock_fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $::clock_block $name]
+  set output_net [odb::dbNet_create $::clock_block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm Y] connect $output_net
   return $output_net
@@ -82,7 +84,7 @@ proc clock_trunk_run {name input_net x_from x_to} {
   for {set piece 0} {$piece < $pieces} {incr piece} {
     set x [expr {$x_from + ($x_to - $x_from) * $piece / double($pieces)}]
     set net [clock_trunk_buffer ${name}_$piece $x $::clock_spine_y $net]
-    lappend ::clock_trunk_nets ${name}_$piece
+    lappend ::clock_trunk_nets ${name}_${piece}_net
   }
   utl::info FLW 21 [format "Trunk run %s from x %.1f to %.1f um, %d pieces of %.1f um." \
     $name $x_from $x_to $pieces [expr {$length / $pieces}]]
@@ -256,7 +258,7 @@ set divider_x [clock_um [[$divider_inst getBBox] xMin]]
 set divider_source [lindex $::clock_trunk_nets 0]
 foreach name $::clock_trunk_nets {
   if {[string match clk_trunk_root_* $name]
-      && [clock_um [[[$::clock_block findInst $name] getBBox] xMin]] <= $divider_x} {
+      && [clock_um [[[$::clock_block findInst [regsub {_net$} $name {}]] getBBox] xMin]] <= $divider_x} {
     set divider_source $name
   }
 }
@@ -330,7 +332,7 @@ dict for {unit fields} $::clock_units {
     lassign [dict get $fields root] inst_name pin_name
     set iterm [[$::clock_block findInst $inst_name] findITerm $pin_name]
     $iterm disconnect
-    $iterm connect [$::clock_block findNet clk_tap_[dict get $fields column]]
+    $iterm connect [$::clock_block findNet clk_tap_[dict get $fields column]_net]
   }
 }
 

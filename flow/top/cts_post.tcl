@@ -29,7 +29,7 @@ proc clock_add_stage {index master} {
   set stage [odb::dbInst_create $::clock_block $master $name]
   $stage setLocation {*}[dict get $::clock_locations $index]
   $stage setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $::clock_block $name]
+  set output_net [odb::dbNet_create $::clock_block ${name}_net]
   $output_net setSigType CLOCK
 
   # The trunk nets are dont_touch, so one is opened for the chain to join.
@@ -83,7 +83,7 @@ foreach inst [$::clock_block getInsts] {
     set leaf  [odb::dbInst_create $::clock_block $leaf_master $name]
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $::clock_block $name]
+    set leaf_net [odb::dbNet_create $::clock_block ${name}_net]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $gated_net
     [$leaf findITerm Y] connect $leaf_net
@@ -113,7 +113,7 @@ set ::clock_locations {}
 set ::clock_counts    {}
 set insertion $::env(LANE_CLOCK_INSERTION)
 foreach column {0 1 2 3} {
-  set tap_net [$::clock_block findNet clk_tap_$column]
+  set tap_net [$::clock_block findNet clk_tap_${column}_net]
   set tap_location [[$::clock_block findInst clk_tap_$column] getLocation]
   set lane_pins($column) {}
   foreach iterm [$tap_net getITerms] {
