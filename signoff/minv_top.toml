@@ -57,11 +57,27 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each asserted and released through a two-stage synchronizer into clk, which the aclk registers take through one aclk stage"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in scan shift"
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+          "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+          "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+          "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+          "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+          "s_axi_wstrb[2]", "s_axi_wstrb[3]"
+]
+reason = "the registers are word-aligned and every writable field lies in bits 11 to 0, so the byte offset, the upper data bits and their strobes are not decoded"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
 # ----------------------------------------------------------------------------
 # Coverage

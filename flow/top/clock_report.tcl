@@ -5,6 +5,7 @@
 # aclk is generated from clk, and with both corners in one session its
 # latency mixes them. This session loads one corner only, as sign-off does,
 # and reads the committed constraints, with no exception of the flow.
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
