@@ -17,8 +17,9 @@ boundaries and corners, the clock and power plans, and the hazards of the
 design itself. A fault was reported only with a case that shows it. The plan
 was then fixed, and the Iliamna-MINV Design Plan carries every fix. Finding
 13 was found later, during the design of the lane store, findings 14 to
-17 in a second review of the plan by reading alone, and finding 18 by reading
-the reset logic while the testbench was revised. They were handled in the
+17 in a second review of the plan by reading alone, finding 18 by reading
+the reset logic while the testbench was revised, and finding 19 in the
+lane's first global route. They were handled in the
 same way. The second review also restated finding 13 as a case, which the
 design already handled.
 
@@ -157,7 +158,10 @@ cover. Bench runs are named by their ``+test`` value.
      - The trunk runs on M6 at double width and spacing with LVT clock
        buffers. The insertion is split 320 ps top, 260 ps lane and 15 ps
        margin.
-     - clock table (flat insertion and spread per instance at SS and FF)
+     - clock table (flat insertion and spread per instance at SS and FF);
+       the routed top of run top_route_3 reaches the lane pins at 749 to
+       885 ps at SS, the trunk detoured by the spine's congestion, and the
+       lane's own tree takes about 400 ps (runs lane_cts_2, lane_tree_3)
      - open
    * - 11
      - The 828 SRAM inputs of a lane, each needing about 50 ps of hold,
@@ -168,8 +172,9 @@ cover. Bench runs are named by their ``+test`` value.
        registers, so they arrive early. The lane size includes the hold
        repair.
      - hold-buffer area script at both levels: 2.69% of the lane's cell
-       area after its first tree (run lane_cts_1), routed figure still to
-       come
+       area after its first tree (run lane_cts_1); 15,128 hold buffers
+       after the lane's third tree (run lane_cts_3) and 3,105 at the top
+       (run top_route_3), area figures of the routed levels still to come
      - open
    * - 12
      - 48 SRAMs at 3 mW and the clocks of about 46,000 flops over
@@ -254,6 +259,21 @@ cover. Bench runs are named by their ``+test`` value.
      - The divider runs whenever ``clk`` runs, through both resets. It
        replaces the hold of finding 5.
      - bench ``reset_min`` and ``resets`` (``aclk_phase`` toggles in every
-       reset state); start states other than the simulator's are covered
-       only by the gate-level simulation of sign-off, not run yet
+       reset state); sign-off's gate-level simulation of the synthesized
+       top from three random start states and from all ones (run
+       top_route_3)
+     - fixed
+   * - 19
+     - The lane's three SRAM pairs stood apart along the south edge, each
+       pair facing across its pin channel, with logic in the gaps. The
+       logic on either side of the middle pair joined across it, and the
+       lane's global route overflowed there (8,641 after five rounds, run
+       lane_grt_1).
+     - high
+     - The three pairs stand side by side in one row of 138.5 um centred
+       on the south edge, each pair still facing across its pin channel,
+       so the logic either side joins through the band above the row. The
+       Iliamna-MINV Design Plan gives the new arrangement in section 6.1.
+     - lane global route: overflow 5 after 30 rounds (run lane_grt_2) and
+       0 (run lane_grt_3)
      - fixed

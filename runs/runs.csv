@@ -27,3 +27,12 @@ lane_cts_2,2026-12-24,2923cba,minv_lane,4_cts (tree and hold repair),-271.5,-434
 lane_grt_2,2026-12-24,2923cba,minv_lane,5_1 global route (stopped by GRT-0116),not read,not read,not read,1449 after 5 rounds; 5 after 30,not run,not read,not read,SRAM row routes; 5 gcells left at the row's north edge stopped the flow
 top_route_2,2026-12-24,d89e4f7,minv_top,5_route (detailed route ended),-856.3 at global route (-471.6 after the tree),-111.9 at global route,-817.7 at global route,7186,275 (266 shorts on M6),not read,not read,lane views from run lane_place_5; 3453 hold buffers; lane pins at 605-611 ps SS
 lane_place_8,2026-12-24,not committed,minv_lane,3_place (detailed placement),-147.1,-23.1,not read,not read,not run,not read,not read,accumulator select copied per quarter word; placed worse in unit 1's accumulator loop; not taken
+top_signoff_1,2026-12-24,6962fff,minv_top,sign-off of the top_route_2 database,-6965 (placed lane views),-1975,-7190,7186,275 (266 shorts on M6),1849.1 (top cells),6395 synthesized,final netlist unreadable (clock nets named as their buffers); placed lane views with a 9257 fF clock pin
+lane_place_9,2026-12-24,6962fff,minv_lane,3_place (detailed placement),-109.9,-2.64,not read,not read,not run,not read,not read,implementation SDC of its own; round stage of unit 0 and reciprocal n_p; 8 threads
+lane_place_10,2026-12-24,branch lane-rs,minv_lane,3_place (detailed placement),-375.8,-50.7,not read,not read,not run,36193 (synthesized),not read,round unit and c7 prefix adder; unit 1 pulled apart by placement; 4 threads
+lane_place_11,2026-12-24,branch lane-rs,minv_lane,3_place (detailed placement),-268.5,-27.6,not read,not read,not run,36193 (synthesized),not read,Sklansky c7; round stage -2.6 and c7 +297; unit 2 pulled apart; 4 threads
+lane_tree_3,2026-12-24,6962fff,minv_lane,tree alone on the lane_place_5 placement,not read,not read,not read,not run,not run,not read,not read,mean register arrival 473 ps (committed settings) and 387 ps (SLVT; clusters of 40; 120 um); 3 threads
+lane_cts_3,2026-12-24,6962fff,minv_lane,4_cts (tree and hold repair),-154.9,-6.91,-17.8,not run,not run,not read,not read,15128 hold buffers; register paths only
+lane_grt_3,2026-12-24,6962fff,minv_lane,5_1 global route,not read,not read,not read,0 after 30 rounds,not run,not read,not read,first lane global route without overflow; 8 threads; 80 minutes
+top_route_3,2026-12-24,7d23e4d,minv_top,6_final,-475.8 (flow) / -570 (sign-off),-39.8,-533.7,7433,204 (182 shorts on M6),1871.2 (top cells),6395 synthesized,views from the lane after its tree; lane pins 749-885 ps routed; 3105 hold buffers; 4 threads
+lane_drt_3,2026-12-24,6962fff,minv_lane,5_2 detailed route (stopped by memory),not read,not read,not read,0,not reached,not read,not read,memory 24 GB at 10% and 40 GB at 20% of the first round on 12 and on 6 threads; killed at 45.5 GB
