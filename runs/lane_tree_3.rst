@@ -58,6 +58,9 @@ each needs a full subtree below the gate. The other 14 gates clock 96 or
 The write-back register and the weight output buffer are now gated per
 SRAM slice, six and five gates with the same enables, each next to its
 registers, so the gate tree needs no more depth than the register tree.
-The tree takes the settings of the third run. Both changes wait for the
-next lane run, since the lane in flight was synthesized before them.
-Figures of a complete tree with hold repair are not yet available.
+The tree takes the settings of the third run. Both changes came after the
+lane runs of this session (runs lane_place_9 to lane_drt_3), so the next
+lane run is the first to carry them. With the gates split, the bench,
+coverage and mutants of both levels pass as before, with the same
+surviving mutants. Figures of a complete tree with hold repair are not
+yet available.

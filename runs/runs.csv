@@ -36,3 +36,4 @@ lane_cts_3,2026-12-24,6962fff,minv_lane,4_cts (tree and hold repair),-154.9,-6.9
 lane_grt_3,2026-12-24,6962fff,minv_lane,5_1 global route,not read,not read,not read,0 after 30 rounds,not run,not read,not read,first lane global route without overflow; 8 threads; 80 minutes
 top_route_3,2026-12-24,7d23e4d,minv_top,6_final,-475.8 (flow) / -570 (sign-off),-39.8,-533.7,7433,204 (182 shorts on M6),1871.2 (top cells),6395 synthesized,views from the lane after its tree; lane pins 749-885 ps routed; 3105 hold buffers; 4 threads
 lane_drt_3,2026-12-24,6962fff,minv_lane,5_2 detailed route (stopped by memory),not read,not read,not read,0,not reached,not read,not read,memory 24 GB at 10% and 40 GB at 20% of the first round on 12 and on 6 threads; killed at 45.5 GB
+lane_place_12,2026-12-24,branch cand3 (not committed),minv_lane,3_place (detailed placement),-148.0,-5.68,not read,not read,not run,not read,not read,round unit; c7 Sklansky adder; store gated per SRAM slice; unit 3's ir_m2 registers and operand copy 2 placed 100 um from the unit; 4 threads
