@@ -345,9 +345,10 @@ if {[llength [$clock_net getITerms]] != 1} {
 # ----------------------------------------------------------------------------
 
 # Double width and spacing on M6. The rule is assigned to the trunk ahead
-# of the detailed route only, because the global router takes it off nets
-# in congested regions and starts its rip-up rounds again for each (40
-# rounds in 35 minutes on the top).
+# of the global and the detailed route. The global router takes it off a
+# net in a congested region and starts its rip-up rounds again, so the
+# route took 31 minutes and left the rule off seven of the 16 trunk nets
+# in run top_route_4.
 create_ndr -name clock_trunk -width {M6 0.064} -spacing {M6 0.072}
 
 # No buffers other than the trunk's own

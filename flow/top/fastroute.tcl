@@ -9,9 +9,25 @@ set_routing_layers -signal M2-M7
 set_routing_layers -clock  M5-M6
 
 # Capacities
+# The spine's buses run on M4 and M6. With a quarter of those tracks held
+# back, the global route left 3,900 wires of overflow on them and sent
+# spine nets over the lanes, where the detailed route shorted them to the
+# lanes' M6 straps (run top_route_3). A tenth is held back there.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.25
+
+# Trunk rule
+# Once the tree exists, the trunk takes its double width and spacing in
+# the global route as well, so that its tracks are kept free for it.
+set block [ord::get_db_block]
+if {[$block findNonDefaultRule clock_trunk] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {[regexp {^clk_(trunk|tap)_} [$net getName]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
+}
