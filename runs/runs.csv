@@ -37,4 +37,4 @@ lane_grt_3,2026-12-24,6962fff,minv_lane,5_1 global route,not read,not read,not r
 top_route_3,2026-12-24,7d23e4d,minv_top,6_final,-475.8 (flow) / -570 (sign-off),-39.8,-533.7,7433,204 (182 shorts on M6),1871.2 (top cells),6395 synthesized,views from the lane after its tree; lane pins 749-885 ps routed; 3105 hold buffers; 4 threads
 lane_drt_3,2026-12-24,6962fff,minv_lane,5_2 detailed route (stopped by memory),not read,not read,not read,0,not reached,not read,not read,memory 24 GB at 10% and 40 GB at 20% of the first round on 12 and on 6 threads; killed at 45.5 GB
 lane_place_12,2026-12-24,branch cand3 (not committed),minv_lane,3_place (detailed placement),-148.0,-5.68,not read,not read,not run,not read,not read,round unit; c7 Sklansky adder; store gated per SRAM slice; unit 3's ir_m2 registers and operand copy 2 placed 100 um from the unit; 4 threads
-top_route_4,2026-12-24,bbdffa1,minv_top,5_2 detailed route,not read,not read,not read,2079,see record,not read,6395 synthesized,M4 and M6 a tenth held back; trunk rule in the global route (taken off 7 of 16 nets); first detailed round 13248 violations (was 18135); 4 threads
+top_route_4,2026-12-24,bbdffa1,minv_top,5_2 detailed route,not read,not read,not read,2079,69 after 8 of 12 rounds (not finished),not read,6395 synthesized,M4 and M6 a tenth held back; trunk rule in the global route (taken off 7 of 16 nets); first detailed round 13248 violations (was 18135); 4 threads

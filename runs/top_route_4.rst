@@ -53,5 +53,28 @@ The vertical overflow on M3 rose from 566 to 1,434.
 3 Detailed route
 ================
 
-The first round of the detailed route left 13,248 violations, against
-18,135 in run top_route_3.
+The violations after each round of the detailed route are compared
+below. The route was still running at round 9 of 12 when this record was
+written, so its final count, the final database and its sign-off are not
+available.
+
+=======  =============  =============
+Round    top_route_3    top_route_4
+=======  =============  =============
+1        18,135         13,248
+2        2,814          1,230
+3        1,841          654
+4        1,166          186
+5        1,111          129
+6        1,010          121
+7        878            99
+8        816            69
+12       204            not reached
+=======  =============  =============
+
+4 Left open
+===========
+
+The trunk still lost its rule on seven nets, so its routed delay is not
+yet known, and the M3 overflow near the lane pins is new. Both are read
+from the final database of the next top run.
