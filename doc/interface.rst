@@ -388,7 +388,9 @@ signal until it is accepted.
 
 ``test_mode`` bypasses the reset synchronizers, so that the resets follow
 their pins. ``scan_en`` opens every clock gate and selects the scan path of
-every scan register. The divider is not on a chain and divides in scan
-shift, when ``clk`` runs at 100 MHz and ``aclk`` at 50 MHz. Each chain holds
+every scan register. The output registers are scan registers too, so
+while ``scan_en`` is high the ports carry scan data, also under reset. The
+divider is not on a chain and divides in scan shift, when ``clk`` runs at
+100 MHz and ``aclk`` at 50 MHz. Each chain holds
 registers of one clock only. The scan registers of the library have an
 inverted output only, so the data is inverted at every register of a chain.

@@ -2539,13 +2539,18 @@ module minv_tb;
     repeat (AXI_READY_CYCLES + 4) @(negedge clk);
     expect_axi_reset_values();
 
-    // Scan shift under both resets, where the divider must keep dividing
+    // Scan shift under both resets, where the divider must keep dividing.
+    // In the netlist every scan register, the output registers among them,
+    // shifts scan data past its synchronous reset, so the ports are judged
+    // again only once the resets have acted after shift.
     drive_resets(1'b0, 1'b0);
     repeat (RESET_MIN_CYCLES) @(negedge clk);
-    scan_en = 1'b1;
+    checking = 1'b0;
+    scan_en  = 1'b1;
     repeat (RESET_MIN_CYCLES) @(negedge clk);
     scan_en = 1'b0;
     repeat (4) @(negedge clk);
+    checking = 1'b1;
 
     // Back to normal operation
     test_mode = 1'b0;
