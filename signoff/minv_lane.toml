@@ -6,14 +6,16 @@ include = "signoff/minv_lane.limits.toml"
 design  = "designs/minv_lane.json"
 
 # The database of record is the final one. An earlier stage can be judged
-# while the level is being closed (-D stage=5_1_grt).
+# while the level is being closed (-D stage=5_1_grt), and a run kept in
+# another folder with -D lane_work.
 [vars]
-stage = "6_final"
+stage     = "6_final"
+lane_work = "build/lane"
 
 [files]
-synth = "build/lane/results/asap7/minv_lane/base/1_2_yosys.v"
-odb   = "build/lane/results/asap7/minv_lane/base/$stage.odb"
-gds   = "build/lane/results/asap7/minv_lane/base/6_final.gds"
+synth = "$lane_work/results/asap7/minv_lane/base/1_2_yosys.v"
+odb   = "$lane_work/results/asap7/minv_lane/base/$stage.odb"
+gds   = "$lane_work/results/asap7/minv_lane/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -9,6 +9,7 @@ patience = 4
 [vars]
 stage      = "6_final"
 lane_views = "build/lane/abstract"
+lane_work  = "build/lane"
 
 [files]
 synth = "build/top/results/asap7/minv_top/base/1_2_yosys.v"
@@ -34,7 +35,7 @@ sdc  = ["constraints/minv_top.shift.sdc"]
 [[macro]]
 name = "minv_lane"
 lef  = "$lane_views/minv_lane.lef"
-gds  = "build/lane/results/asap7/minv_lane/base/6_final.gds"
+gds  = "$lane_work/results/asap7/minv_lane/base/6_final.gds"
 lib  = { slow = "$lane_views/minv_lane_slow.lib", fast = "$lane_views/minv_lane_fast.lib", typical = "$lane_views/minv_lane_typical.lib" }
 
 # ----------------------------------------------------------------------------
