@@ -90,8 +90,10 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts.sha
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route.sha
 	$(LANE_ORFS) do-5_1_grt
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The lane's own detailed route script bounds the router's memory.
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/lane/detail_route.tcl
+	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-finish
