@@ -38,3 +38,6 @@ top_route_3,2026-12-24,7d23e4d,minv_top,6_final,-475.8 (flow) / -570 (sign-off),
 lane_drt_3,2026-12-24,6962fff,minv_lane,5_2 detailed route (stopped by memory),not read,not read,not read,0,not reached,not read,not read,memory 24 GB at 10% and 40 GB at 20% of the first round on 12 and on 6 threads; killed at 45.5 GB
 lane_place_12,2026-12-24,branch cand3 (not committed),minv_lane,3_place (detailed placement),-148.0,-5.68,not read,not read,not run,not read,not read,round unit; c7 Sklansky adder; store gated per SRAM slice; unit 3's ir_m2 registers and operand copy 2 placed 100 um from the unit; 4 threads
 top_route_4,2026-12-24,bbdffa1,minv_top,5_2 detailed route,not read,not read,not read,2079,69 after 8 of 12 rounds (not finished),not read,6395 synthesized,M4 and M6 a tenth held back; trunk rule in the global route (taken off 7 of 16 nets); first detailed round 13248 violations (was 18135); 4 threads
+lane_place_13,2026-12-24,65e8020,minv_lane,3_place (detailed placement),-118.2,-19.8,not read,GPL final overflow 0.199,not run,36071 (synthesized),222541 synthesized,store gated per SRAM slice; units 1 and 3 pulled apart by placement (operand copies 2 and 3 drift to the read muxes); 6 threads
+lane_cts_4,2026-12-24,65e8020,minv_lane,4_cts (tree and hold repair),-180.7,-42.6,-61.5,not run,not run,not read,not read,SLVT tree in clusters of 40; register arrival 176/359/413 ps min/mean/max; 15661 hold buffers ending at scan inputs
+lane_grt_4,2026-12-24,65e8020,minv_lane,5_1 global route (stopped),not read,not read,not read,about 410 gcells after 45 rounds (stopped),not run,not read,not read,did not converge; stopped to give the lane route memory

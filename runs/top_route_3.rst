@@ -122,7 +122,28 @@ are OKAY or SLVERR only. Both are now listed in
 ``signoff/minv_top.toml`` with their reasons, and the shift-mode crossing
 entry, which sign-off does not search, was removed.
 
-4 Left open
+4 Gate simulation of the final netlist
+======================================
+
+The ``resets`` failure was traced afterwards on the same final netlist.
+Its last step holds both resets low with ``test_mode`` high and raises
+``scan_en`` for 16 cycles, to check that the divider keeps dividing in
+shift. The output registers are scan registers in the final netlist, so
+with ``scan_en`` high they load their scan inputs, past their synchronous
+resets, and ``wreq_ready`` and the AXI4-Lite outputs toggled with the chain
+data (``u_wgt_read.wreq_ready`` and ``u_axil_regs.axi_rst_n`` are SDFHx1
+cells whose SE pins are on the ``scan_en`` tree). The synthesized netlist
+has no scan path, so it passed. Tying every top scan register's SE to 0 in
+a copy of the netlist made the run pass from all four starts, so the
+clock tree, hold buffers and resizing play no part. The shift SDC and the
+integration notes define shift with both resets released, so the bench
+now pauses its port checks during that shift and resumes them four cycles
+after it (commit 7cf1248), and the interface specification says that the
+ports carry scan data while ``scan_en`` is high. The modified bench passed
+``resets`` on the final netlist from all four starts and the bench and
+coverage runs on RTL at both levels.
+
+5 Left open
 ===========
 
 The top clock is the main miss: 749 to 885 ps to the lane pins against a
