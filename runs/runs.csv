@@ -43,3 +43,4 @@ lane_cts_4,2026-12-24,65e8020,minv_lane,4_cts (tree and hold repair),-180.7,-42.
 lane_grt_4,2026-12-24,65e8020,minv_lane,5_1 global route (stopped),not read,not read,not read,about 410 gcells after 45 rounds (stopped),not run,not read,not read,did not converge; stopped to give the lane route memory
 lane_place_14a,2026-12-25,branch lane-operands (ca61997),minv_lane,3_3 global placement (stopped in detailed placement),not read,not read,not read,GPL diverged after the second timing-driven repair (HPWL 1.85e6 to 3.2e7 um),not run,35900 (synthesized),221976 synthesized,operand copies tied to their products; split gone at iteration 300; 322058 resizer buffers; 4 threads
 lane_place_14b,2026-12-25,branch lane-operands (ca61997),minv_lane,3_place (global placement stopped at overflow 0.20),-582.9,-243.4,not read,not read,not run,35900 (synthesized),221976 synthesized,unit 0 accumulators 240 um from its sum and round stage; outside the flow; 4 threads
+lane_drt_4,2026-12-24,6962fff,minv_lane,5_2 detailed route trials (stopped),not read,not read,not read,0,not reached,not read,not read,3-gcell tiles 32.7 GB before 10% of the first round; 21-gcell tiles 27 GB at 40% (schedule shortened); 8 threads
