@@ -197,5 +197,8 @@ export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/final_report.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_timing.tcl
 
-# The lane views have no layout, so the lanes stay empty cells in the GDS.
-export GDS_ALLOW_EMPTY       = minv_lane
+# The routed lane's GDS is merged into the top's. Its SRAMs stay empty
+# cells, as in the lane's own GDS, since the kit draws no fakeram.
+LANE_GDS                    ?= $(PROJECT_DIR)/build/lane/results/asap7/minv_lane/base/6_final.gds
+export ADDITIONAL_GDS        = $(LANE_GDS)
+export GDS_ALLOW_EMPTY       = fakeram.*

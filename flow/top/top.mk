@@ -132,7 +132,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/final.sha
 	$(TOP_ORFS_TREE) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds
 	$(TOP_ORFS_TREE) do-gds
 
 .PHONY: top-cts top-route top-final top-gds top-clock-report
