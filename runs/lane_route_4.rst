@@ -64,7 +64,7 @@ nets of each violation, on 14-gcell tiles.
 Run lane_route_4 routed the global route of run lane_grt_3 with the
 script, on 8 threads, in 2 hours 39 minutes. The rounds are listed below.
 From round 7 on, the router's own flow control chose its guide-tile and
-stubborn-tile rounds, which size their tiles from the violations.
+stubborn-tile rounds (guide and stubborn below), which size their tiles from the violations.
 
 =======  ==========  =====================  ==========  =========
 Round    Tiles       Rip-up                 Violations  Time
@@ -74,7 +74,7 @@ Round    Tiles       Rip-up                 Violations  Time
 4        14 gcells   nets in violations     555         10 min
 5        14 gcells   nets in violations     139         2 min
 6        14 gcells   nets in violations     51          1 min
-7 to 10  guide tiles nets in violations     12, 10, 10  2 min
+7 to 10  guide       nets in violations     12, 10, 10  2 min
 11       stubborn    nets in violations     0           3 min
 =======  ==========  =====================  ==========  =========
 
