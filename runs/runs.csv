@@ -45,5 +45,5 @@ lane_place_14a,2026-12-25,branch lane-operands (ca61997),minv_lane,3_3 global pl
 lane_place_14b,2026-12-25,branch lane-operands (ca61997),minv_lane,3_place (global placement stopped at overflow 0.20),-582.9,-243.4,not read,not read,not run,35900 (synthesized),221976 synthesized,unit 0 accumulators 240 um from its sum and round stage; outside the flow; 4 threads
 lane_drt_4,2026-12-24,6962fff,minv_lane,5_2 detailed route trials (stopped),not read,not read,not read,0,not reached,not read,not read,3-gcell tiles 32.7 GB before 10% of the first round; 21-gcell tiles 27 GB at 40% (schedule shortened); 8 threads
 lane_route_4,2026-12-25,6962fff,minv_lane,6_final and GDS,not read (sign-off not finished),not read,not read,0,0 after 12 rounds (2 h 39 min; peak 39.9 GB),31317 (final cells),238899 final,project route script: 21-gcell first round and 14-gcell repair rounds; 2.37 m of wire; GDS 395 MB; 8 threads
-lane_signoff_1,2026-12-25,aadc776 with the store of 6962fff,minv_lane,sign-off of lane_route_4 (stopped by memory),not read,not read,not read,not judged,not judged,not read,204370 (sign-off count),bench coverage equiv structure crossings pass; placement passes in a second run; others not reached
+lane_signoff_1,2026-12-25,aadc776 with the store of 6962fff,minv_lane,sign-off of lane_route_4 (stopped by memory),not read,not read,not read,not judged,not judged,not read,204370 (sign-off count),bench coverage equiv structure crossings pass; placement and DRC pass in a second run; others not reached
 top_signoff_2,2026-12-25,aadc776 with the store of 6962fff,minv_top,sign-off of top_route_3 with the routed lane's views,-569.7,not read,-286.9,not judged,282 (260 M6 shorts),1871.2 (top cells),14788 final,gatesim and power now pass; macros fail (tree-stage LEF); IR VSS 100.8% at one cell; top hold buffers 14.07% of cell area

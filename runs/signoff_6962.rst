@@ -42,7 +42,10 @@ that rebuilt the lane's stages in the wrong work folder (the scan shift
 simulation asks for the final database through the stage rules), so the
 checks that read it (gatesim, rtl, structure, equiv) cannot be repeated on
 this database until the netlist is synthesized again. A second run took
-the layout and timing checks alone (``build/so_lane_6962b``).
+the layout and timing checks alone (``build/so_lane_6962b``). By this
+record's end it had passed placement and DRC (258 rules of the kit's deck
+on 152 of the die's 756 windows, no marker, and the GDS matching the
+database), and had not reported the other checks.
 
 2 Top
 =====
@@ -84,7 +87,7 @@ drc, lvs     open    the top GDS of run top_route_3 held the lanes as empty
 The top's flow now merges the routed lane's GDS into its own (commit
 d579392), and the top GDS of run top_route_3 was rebuilt so (451 MB). The
 DRC, LVS and IR run on that GDS was started and then stopped, to give
-the lane run the memory, so neither level has a DRC or LVS figure yet.
+the lane run the memory, so the top has no DRC or LVS figure yet.
 
 3 Cell mix
 ==========
