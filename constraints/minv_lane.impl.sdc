@@ -18,8 +18,3 @@ source constraints/minv_lane.flow.sdc
 # so this exception is the flow's alone.
 set_multicycle_path -setup 12 -from [get_ports scan_en]
 set_multicycle_path -hold  11 -from [get_ports scan_en]
-
-# The tester moves scan_en between a quarter and a half of the 10 ns test
-# period after a test clock edge, so its arrival is budgeted from there.
-set_input_delay {*}$outside -min 2500 [get_ports scan_en]
-set_input_delay {*}$outside -max 5000 [get_ports scan_en]

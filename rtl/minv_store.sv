@@ -252,24 +252,19 @@ module minv_store (
   // ==========================================================================
 
   logic [767:0] writeback_data;
-  logic [5:0]   writeback_clk;
+  logic         writeback_clk;
   logic         writeback_full;
   logic         writeback_full_next;
 
-  // One gate per SRAM slice
-  // A single gate for the whole word spread its 768 registers over 300 um
-  // of the SRAM row and set the depth of the lane's clock tree.
-  for (genvar sram = 0; sram < 6; sram++) begin : g_writeback
-    minv_icg u_gate (
-      .clk         (clk),
-      .enable      (wb_valid),
-      .test_enable (scan_en),
-      .gated_clk   (writeback_clk[sram])
-    );
+  minv_icg u_writeback_gate (
+    .clk         (clk),
+    .enable      (wb_valid),
+    .test_enable (scan_en),
+    .gated_clk   (writeback_clk)
+  );
 
-    always_ff @(posedge writeback_clk[sram]) begin
-      writeback_data[128*sram +: 128] <= wb_data[128*sram +: 128];
-    end
+  always_ff @(posedge writeback_clk) begin
+    writeback_data <= wb_data;
   end
 
   // The SRAM wrappers keep their own copies of the flag, so the reset is
@@ -429,7 +424,7 @@ module minv_store (
   logic         weight_tone_captured;
   logic         weight_tone_held;
   logic [575:0] weight_buffer;
-  logic [4:0]   weight_buffer_clk;
+  logic         weight_buffer_clk;
   logic [191:0] weight_beat_data;
 
   // Slot state at the grant
@@ -452,26 +447,17 @@ module minv_store (
     weight_tone_captured <= weight_tone_sampled;
   end
 
-  // Output buffer for beats 1 to 3, one gate per source SRAM
-  for (genvar sram = 1; sram < 6; sram++) begin : g_weight_buffer
-    localparam int LOW = sram == 1 ? 192 : 128 * sram;
+  // Output buffer for beats 1 to 3
+  minv_icg u_weight_buffer_gate (
+    .clk         (clk),
+    .enable      (weight_captured),
+    .test_enable (scan_en),
+    .gated_clk   (weight_buffer_clk)
+  );
 
-    minv_icg u_gate (
-      .clk         (clk),
-      .enable      (weight_captured),
-      .test_enable (scan_en),
-      .gated_clk   (weight_buffer_clk[sram - 1])
-    );
-
-    always_ff @(posedge weight_buffer_clk[sram - 1]) begin
-      weight_buffer[LOW - 192 +: 128 * sram + 128 - LOW] <= sram_read_data[LOW +: 128 * sram + 128 - LOW];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (weight_captured) begin
-      weight_tone_held <= weight_tone_captured;
-    end
+  always_ff @(posedge weight_buffer_clk) begin
+    weight_buffer    <= sram_read_data[767:192];
+    weight_tone_held <= weight_tone_captured;
   end
 
   // Beat select

@@ -6,16 +6,10 @@
 # Clock tree
 # ============================================================================
 
-# The tree builder puts the SRAM clock pins and the clock gates on a tree
-# of their own and balances the register tree against it with delay
-# buffers. SLVT buffers, clusters of up to 40 registers within 60 um and
-# repeaters every 120 um brought the mean register arrival of the placed
-# lane from 473 to 387 ps, with 785 buffers in place of 1,631 (run
-# lane_tree_3). The buffers stay far within the SLVT share.
-export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE       = 40
-export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 120
+# LVT buffers, as for the flops. The tree builder puts the SRAM clock pins
+# and the clock gates on a tree of their own and balances it against the
+# register tree with delay buffers.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL            = $(LANE_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(LANE_FLOW)/cts_post.tcl
 
