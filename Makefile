@@ -83,6 +83,8 @@ LANE_ROUTE_INPUTS = flow/lane/layout.mk flow/lane/grt_pre.tcl
 
 $(eval $(call content_stamp,cts,$(LANE_CTS_INPUTS),))
 $(eval $(call content_stamp,route,$(LANE_ROUTE_INPUTS),))
+$(eval $(call content_stamp,detail_route,flow/lane/detail_route.tcl,))
+$(eval $(call content_stamp,abstract,flow/lane/abstract.tcl constraints/minv_lane.flow.sdc,))
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts.sha
 	$(LANE_ORFS) do-cts
@@ -91,7 +93,7 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route.sha
 	$(LANE_ORFS) do-5_1_grt
 
 # The lane's own detailed route script bounds the router's memory.
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/lane/detail_route.tcl
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb $(LANE_STAMPS)/detail_route.sha
 	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -118,7 +120,7 @@ lane-gds: $(LANE_RESULTS)/6_final.gds
 # views from the placed one.
 LANE_VIEW_STAGE ?= 6_final
 
-$(LANE_ABSTRACT)/minv_lane_slow.lib $(LANE_ABSTRACT)/minv_lane_fast.lib $(LANE_ABSTRACT)/minv_lane_typical.lib $(LANE_ABSTRACT)/minv_lane.lef &: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/lane/abstract.tcl
+$(LANE_ABSTRACT)/minv_lane_slow.lib $(LANE_ABSTRACT)/minv_lane_fast.lib $(LANE_ABSTRACT)/minv_lane_typical.lib $(LANE_ABSTRACT)/minv_lane.lef &: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_STAMPS)/abstract.sha
 	@mkdir -p $(LANE_ABSTRACT)
 	grep -v set_driving_cell constraints/minv_lane.flow.sdc > $(LANE_ABSTRACT)/minv_lane.views.sdc
 	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
