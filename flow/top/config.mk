@@ -106,9 +106,13 @@ export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Rows and placement keep 1 um clear of every lane edge, so that the lane
-# pins on M5 stay reachable from the spine.
+# pins on M5 stay reachable from the spine. Above and below the lanes the
+# rows keep one row more: the grid's M5 straps stop short of the spine's
+# outer rails, whose VSS then fed its cells only through 180 um of M2 rail
+# (706 mV of drop in sign-off of run top_route_3). The outer rails are now
+# VDD rails, which the straps reach.
 export MACRO_ROWS_HALO_X    = 1.08
-export MACRO_ROWS_HALO_Y    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.35
 export MACRO_PLACE_HALO     = 1.08 1.08
 
 export PLACE_PINS_ARGS      = -min_distance 0.1
