@@ -38,9 +38,12 @@ def run(command, log, seconds):
 
 def compile_messages(text):
     # The cell models' timing blocks give "sorry" lines that do not concern
-    # the simulation, so they are left out of the report.
+    # the simulation, and so do constant selects in always_comb, which only
+    # wake the process on every bit of the array. Both are left out of the
+    # report, where they would hide the errors.
     return [line for line in text.splitlines()
-            if line.strip() and "ifnone with an edge-sensitive path" not in line]
+            if line.strip() and "ifnone with an edge-sensitive path" not in line
+            and "constant selects in always_* processes" not in line]
 
 
 # ============================================================================
@@ -52,7 +55,7 @@ def compile_messages(text):
 # constants become package variables, which the RTL reads only in procedural
 # code, a named pattern becomes one assignment per member after a clear of
 # the whole struct, and an array assignment becomes a loop over its elements.
-def rewrite(text):
+def rewrite(text, directions):
     text, constants = re.subn(r"\blocalparam\s+((?:int|logic\s*\[[^\]]+\])\s+\w+\s*(?:\[[^\]]+\]\s*)+=\s*')",
                               r"\1", text)
 
@@ -78,7 +81,89 @@ def rewrite(text):
                 f"{target}[element] <= {source}[element];")
 
     text = re.sub(r"^(\s*)(\w+)\s*<=\s*(\w+)\s*;", elements, text, flags=re.M)
-    return text, constants, patterns, loops
+    text, slices = connect_slices(text, directions)
+    text, selects = split_part_selects(text)
+    return text, constants, patterns, loops, slices, selects
+
+
+# Port directions of every module, from the ANSI headers
+def port_directions(texts):
+    directions = {}
+    for text in texts:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+        for match in re.finditer(r"\bmodule\s+(\w+)\s*(?:import\b[^;]*;\s*)*([^;]*);", text):
+            ports = directions.setdefault(match[1], {})
+            for group in re.finditer(r"\b(input|output|inout)\b(.*?)(?=\b(?:input|output|inout)\b|$)",
+                                     match[2], re.S):
+                for name in re.findall(r"(\w+)\s*(?:\[[^\]]*\]\s*)*(?=,|\)\s*$)", group[2]):
+                    ports[name] = group[1]
+    return directions
+
+
+# Icarus 13 cannot connect a port to one row of a two-dimensional unpacked
+# array ("Array slices are not yet supported"). The row is copied element by
+# element to a one-dimensional array declared beside the instance, which is
+# connected instead.
+def connect_slices(text, directions):
+    arrays = {match[2]: (match[1], match[4])
+              for match in re.finditer(r"^\s*(\w+(?:\s+signed)?(?:\s*\[[^\]]+\])*)\s+(\w+)\s*"
+                                       r"\[([^\]:]+)\]\s*\[([^\]:]+)\]\s*;", text, re.M)}
+    if not arrays or not directions:
+        return text, 0
+
+    slices = 0
+
+    def instance(match):
+        nonlocal slices
+        indent, module, name = match[1], match[3], match[4]
+        copies = []
+
+        def port(connection):
+            array, index = connection[3], connection[4]
+            direction = directions[module].get(connection[2])
+            if array not in arrays or direction not in ("input", "output"):
+                return connection[0]
+            kind, size = arrays[array]
+            copy = f"{name}_{connection[2]}"
+            row = f"{array}[{index}][element]"
+            target, source = (f"{copy}[element]", row) if direction == "input" else (row, f"{copy}[element]")
+            copies.append(f"{indent}{kind} {copy} [{size}];\n"
+                          f"{indent}for (genvar element = 0; element < {size}; element++) begin : g_{copy}\n"
+                          f"{indent}  assign {target} = {source};\n"
+                          f"{indent}end\n")
+            return f"{connection[1]}{copy})"
+
+        body = re.sub(r"(\.(\w+)\s*\()\s*(\w+)\s*\[([^\[\]]+)\]\s*\)", port, match[5])
+        slices += len(copies)
+        return "".join(copies) + indent + match[2] + body + match[6]
+
+    modules = "|".join(sorted(directions, key=len, reverse=True))
+    text = re.sub(rf"^([ \t]*)(({modules})\s+(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\()([^;]*)(\)\s*;)",
+                  instance, text, flags=re.M)
+    return text, slices
+
+
+# Icarus 13 aborts on an indexed part-select (x[base +: 2]) of an array with
+# two packed dimensions as an assignment target (assertion in elab_lval.cc).
+# The target becomes a concatenation of the elements selected, which works
+# only for ranges declared [high:0], so no other range is rewritten.
+def split_part_selects(text):
+    arrays = set(re.findall(r"^\s*(?:(?!(?:logic|bit|reg|wire|int)\b)\w+|(?:logic|bit)\s*(?:signed\s*)?\[[^\]]+\])"
+                            r"\s*\[[^\]:]+:\s*0\s*\]\s*(\w+)\s*;", text, re.M))
+
+    def elements(match):
+        name, base, direction, width = match[2], match[3].strip(), match[4], int(match[5])
+        if not re.fullmatch(r"\w+", base):
+            base = f"({base})"
+        offsets = range(width - 1, -1, -1) if direction == "+" else range(0, -width, -1)
+        selects = [f"{name}[{base} + {offset}]" if offset > 0 else
+                   f"{name}[{base} - {-offset}]" if offset < 0 else f"{name}[{base}]" for offset in offsets]
+        return f"{match[1]}{{{', '.join(selects)}}} {match[6]}"
+
+    if not arrays:
+        return text, 0
+    names = "|".join(sorted(arrays, key=len, reverse=True))
+    return re.subn(rf"^(\s*)({names})\s*\[([^\[\]]+?)([+-]):\s*(\d+)\s*\]\s*(<?=)", elements, text, flags=re.M)
 
 
 # ============================================================================
@@ -122,17 +207,22 @@ def main():
         print(f"NOTE Icarus rejects the RTL as written ({len(messages)} lines):")
         for line in messages[:20]:
             print(f"NOTE   {line}")
-        copies = []
+        sources = {}
         for path in rtl:
             with open(path) as handle:
-                text, constants, patterns, loops = rewrite(handle.read())
-            if constants or patterns or loops:
+                sources[path] = handle.read()
+        directions = port_directions(sources.values())
+        copies = []
+        for path in rtl:
+            text, constants, patterns, loops, slices, selects = rewrite(sources[path], directions)
+            if constants or patterns or loops or slices or selects:
                 copy = os.path.join(options.work, os.path.basename(path))
                 with open(copy, "w") as handle:
                     handle.write(text)
                 print(f"NOTE {path} is simulated from a copy with {constants} array constants "
-                      f"made package variables, {patterns} named patterns assigned by member "
-                      f"and {loops} array assignments made loops")
+                      f"made package variables, {patterns} named patterns assigned by member, "
+                      f"{loops} array assignments made loops, {slices} array rows connected "
+                      f"by element and {selects} part-selects made concatenations")
                 path = copy
             copies.append(path)
         status, text = run(command + copies + [options.ram, options.bench] + models,
