@@ -51,10 +51,13 @@ if {[llength $lanes] != $lane_count} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# Each lane net is reduced to the pi model and Elmore delays that the
+# delay calculator takes from it, as it is read. Eight unreduced copies of
+# the routed lane's SPEF (521 MB) do not fit in the machine's memory.
 read_spef [readable [setting FLAT_TOP_SPEF]]
 set lane_spef [readable [setting FLAT_LANE_SPEF]]
 foreach lane $lanes {
-  read_spef -path $lane $lane_spef
+  read_spef -reduce -path $lane $lane_spef
 }
 
 # Drivers without parasitics fail the session, except those whose net has
