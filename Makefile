@@ -137,13 +137,16 @@ lane-paths: $(LANE_RESULTS)/3_place.odb
 	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/report_paths.tcl RUN_LOG_NAME_STEM=paths \
 	  PATH_STAGE=3_place PATH_FILE=$(LANE_WORK)/paths_3_place.txt
 
-# Layout picture of the placed lane
-lane-picture: $(LANE_RESULTS)/3_place.odb flow/lane/picture.py
+# Layout picture of the lane, from the final database by default
+LANE_PICTURE_STAGE ?= 6_final
+LANE_PICTURE_NAME   = $(if $(filter 3_place,$(LANE_PICTURE_STAGE)),place,final)
+
+lane-picture: $(LANE_RESULTS)/$(LANE_PICTURE_STAGE).odb flow/lane/picture.py
 	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/write_def.tcl RUN_LOG_NAME_STEM=picture_def \
-	  DEF_STAGE=3_place DEF_FILE=$(LANE_WORK)/picture/3_place.def
-	klayout -zz -r flow/lane/picture.py -rd def=$(LANE_WORK)/picture/3_place.def \
-	  -rd lefs="$$(cat $(LANE_WORK)/picture/3_place.lefs)" \
-	  -rd out=runs/minv_lane_place.png
+	  DEF_STAGE=$(LANE_PICTURE_STAGE) DEF_FILE=$(LANE_WORK)/picture/$(LANE_PICTURE_STAGE).def
+	klayout -zz -r flow/lane/picture.py -rd def=$(LANE_WORK)/picture/$(LANE_PICTURE_STAGE).def \
+	  -rd lefs="$$(cat $(LANE_WORK)/picture/$(LANE_PICTURE_STAGE).lefs)" \
+	  -rd out=runs/minv_lane_$(LANE_PICTURE_NAME).png
 
 # CI: through global placement, then the constraint, macro and supply checks
 lane-ci: $(LANE_RESULTS)/3_3_place_gp.odb

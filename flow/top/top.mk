@@ -176,9 +176,13 @@ top-check-case:
 
 TOP_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 
+# From the final database by default
+TOP_PICTURE_STAGE ?= 6_final
+TOP_PICTURE_NAME   = $(if $(filter 6_final,$(TOP_PICTURE_STAGE)),final,place)
+
 top-picture:
-	$(TOP_ORFS) 3_6_place_repair_timing.odb.def
-	PICTURE_DEF=$(TOP_RESULTS)/3_6_place_repair_timing.odb.def \
+	$(TOP_ORFS) $(TOP_PICTURE_STAGE).odb.def
+	PICTURE_DEF=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb.def \
 	PICTURE_LEFS="$(TOP_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LANE_ABSTRACT_DIR)/minv_lane.lef" \
-	PICTURE_OUT=runs/minv_top_place.png PICTURE_WIDTH=1200 \
+	PICTURE_OUT=runs/minv_top_$(TOP_PICTURE_NAME).png PICTURE_WIDTH=1200 \
 	klayout -zz -r flow/top/picture.py
