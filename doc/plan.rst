@@ -613,3 +613,17 @@ link and lanes are matched. The remaining 384 cycles must cover the latency
 of the last Gram, from its last beat to its write-back. The testbench's
 workload run measures both figures (``FIGURE update_cycles`` and
 ``FIGURE tone_cycles``).
+
+9 RTL freeze
+============
+
+The RTL is frozen at the sources of the routed lane (run lane_route_4) and
+the routed top (run top_route_5). In the store, the write-back register and
+the weight buffer have one clock gate each. A gate per SRAM slice shortened
+the lane's clock tree on placement, but that lane did not converge in
+global route, so it is not part of the frozen RTL.
+
+A later change of the RTL needs a reason from a report, a review or a
+failing test, which its commit message gives. The misses that such a change
+may address, such as the lane's placed setup slack and its size, are
+listed with their figures in ``signoff/pending``.
