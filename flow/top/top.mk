@@ -90,11 +90,18 @@ TOP_TREE_VIEWS = $(TOP_LANE_LIBS)/minv_lane_slow.lib $(TOP_LANE_LIBS)/minv_lane_
 TOP_ORFS_TREE  = $(TOP_ORFS) LANE_LIB_DIR=$(TOP_LANE_LIBS) \
                  LANE_CLOCK_INSERTION=$(TOP_LANE_INSERTION_SLOW)
 
-$(TOP_LANE_LIBS)/minv_lane_slow.lib: $(LANE_ABSTRACT_DIR)/minv_lane_slow.lib flow/top/lane_views.tcl flow/top/top.mk
+# The copies are redone when the script or the figures above change in
+# content. A date alone would redo the top from its tree.
+$(TOP_WORK)/lane_views.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/top/lane_views.tcl; echo "$(TOP_LANE_INSERTION_SLOW) $(TOP_LANE_INSERTION_FAST) $(TOP_LANE_CLOCK_LOAD)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_LANE_LIBS)/minv_lane_slow.lib: $(LANE_ABSTRACT_DIR)/minv_lane_slow.lib $(TOP_WORK)/lane_views.sha
 	@mkdir -p $(@D)
 	tclsh flow/top/lane_views.tcl $< $@ $(TOP_LANE_INSERTION_SLOW) $(TOP_LANE_CLOCK_LOAD)
 
-$(TOP_LANE_LIBS)/minv_lane_fast.lib: $(LANE_ABSTRACT_DIR)/minv_lane_fast.lib flow/top/lane_views.tcl flow/top/top.mk
+$(TOP_LANE_LIBS)/minv_lane_fast.lib: $(LANE_ABSTRACT_DIR)/minv_lane_fast.lib $(TOP_WORK)/lane_views.sha
 	@mkdir -p $(@D)
 	tclsh flow/top/lane_views.tcl $< $@ $(TOP_LANE_INSERTION_FAST) $(TOP_LANE_CLOCK_LOAD)
 
