@@ -16,17 +16,22 @@ lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 lefdef.macro_resolution_mode = 1
 
-view = pya.LayoutView()
-view.load_layout(os.environ["PICTURE_DEF"], options, True)
-view.max_hier()
+layout = pya.Layout()
+layout.read(os.environ["PICTURE_DEF"], options)
+top = layout.top_cell()
 
 # Lane outlines, which the abstract view does not draw
-cellview = view.active_cellview()
-layout = cellview.layout()
+# Filler, tap and decap cells of a final database would cover the spine.
 outline = layout.layer("OUTLINE")
-for instance in cellview.cell.each_inst():
-    if instance.cell.name == "minv_lane":
-        cellview.cell.shapes(outline).insert(instance.bbox())
+for instance in list(top.each_inst()):
+    if instance.cell.name.startswith(("FILLER", "TAPCELL", "DECAP")):
+        instance.delete()
+    elif instance.cell.name == "minv_lane":
+        top.shapes(outline).insert(instance.bbox())
+
+view = pya.LayoutView()
+view.show_layout(layout, True)
+view.max_hier()
 
 # Layers
 colours = {"OUTLINE": 0x3070c0, "M4.PIN": 0xe03020, "M5.PIN": 0xe03020}
