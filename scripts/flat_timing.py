@@ -179,7 +179,8 @@ def write_table(path, rows, parasitics):
     title = "Flat Clock Arrivals"
     if parasitics == "estimated":
         title += " (Estimated Parasitics)"
-    lines = [title, "=" * len(title), "",
+    lines = ["..", "   Written by scripts/flat_timing.py (make flat-timing); do not edit.", "",
+             title, "=" * len(title), "",
              "Late arrivals of the rising clock edge at every register and SRAM clock",
              "pin, from the ``clk`` port, with propagated clocks in the functional mode.",
              "The lane pin column gives the earliest arrival at a leaf pin on the clock",

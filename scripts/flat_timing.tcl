@@ -86,7 +86,10 @@ foreach line [split $annotation "\n"] {
   if {$name eq "" || $section ne "whole"} {
     continue
   }
-  if {$listed > 1000} {
+  # Each lane has about 1,200 dummy loads of its tree whose outputs have no
+  # net, so the names are looked up below 50,000. A SPEF that misses whole
+  # levels lists far more.
+  if {$listed > 50000} {
     incr unannotated
     continue
   }
