@@ -89,7 +89,9 @@ sdc          pass    22 items
 constrained  pass    19 items
 exceptions   pass    3 items
 power        pass
-ir           pass
+ir           pass    VSS 1.20% and VDD 1.08% of drop at the delay stages of a spine
+                     subtree (557.7, 216.3 um), against the top's share of 2.6%
+lvs          pass    metal and vias traced to the cells' and lanes' pins
 electrical   open    145 pins over the 320 ps slew limit at SS, worst 3.06 ns at
                      ``_8207_/A``; ``scan_out[35]`` has no port buffer
 slack        open    setup -483.2 ps at SS (``gram_valid`` to the enable of a
@@ -100,10 +102,13 @@ clocks       open    port-register skew 90.9 ps against 41.7 ps at SS; clock sle
                      201.5 ps at TT on 20 pins of ``u_ctrl_ring``
 drc          not     stopped after 10 of the 1,303 windows that it cut, at about
              run     36 s a window on two cores
+levels       open    the lane's own run is not a pass
+goals        not     the bench ran in the first group, so the group with goals had
+             judged  no bench figure
 ===========  ======  =============================================================
 
-The macros, routing and IR rows of the pending list no longer fail and
-were removed. Against top_signoff_2 (run top_route_3), setup improved from
+The macros, routing, IR and LVS rows of the pending list no longer fail
+and were removed. The lane passes LVS too, so the last LVS row went. Against top_signoff_2 (run top_route_3), setup improved from
 -569.7 to -483.2 ps, hold from -286.9 to -39.5 ps at SS, the output
 paths from -277.1 to -39.0 ps and the routing from 282 violations to
 none; the slew misses fell from 190 to 145 pins.
@@ -117,6 +122,7 @@ The lane's layout and timing checks are listed below (second group).
 Check        Result  Figure
 ===========  ======  =============================================================
 macros       pass    the SRAM views agree
+routing      pass    no violation, no open and no short
 power        pass
 corners      pass
 parasitics   pass    every loaded net of the 238,630 carries parasitics
@@ -131,6 +137,8 @@ electrical   open    4,270 pins over the slew limit at SS (worst 2.20 ns), 20
                      over capacitance; ``scan_out[0]`` to ``[3]`` without a port
                      buffer
 clocks       open    clock slew 661.8 ps at TT on 267 gated store clock pins
+ir           open    VDD 0.86% and VSS 0.83% at a clock buffer at (107.1, 57.2) um,
+                     against the lane's share of 0.4%
 ===========  ======  =============================================================
 
 The lane had -155.9 ps after its tree. The stage databases were loaded
@@ -178,6 +186,8 @@ Hold buffers, SLVT      fail    top hold buffers 16.08% of cell area (3,941 buff
 Flat timing             fail    func setup -764.3 ps at SS and -406.9 ps at FF, hold
                                 -245.7 and -252.6 ps; shift setup met, hold -38.0 and
                                 -185.4 ps
+Summed IR drop          pass    VDD 1.082% top + 0.855% lane = 1.937%, VSS 1.199% +
+                                0.832% = 2.031%, at most 3%
 Clock table             fail    clk insertion 1,381.0 ps at SS against 595, spread
                                 506.0 ps; aclk 1,084.1 ps at SS against 714
 Scan shift simulation   not     the final netlists were not simulated for time

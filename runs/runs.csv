@@ -48,6 +48,6 @@ lane_route_4,2026-12-25,6962fff,minv_lane,6_final and GDS,not read (sign-off not
 lane_signoff_1,2026-12-25,aadc776 with the store of 6962fff,minv_lane,sign-off of lane_route_4 (stopped by memory),not read,not read,not read,not judged,not judged,not read,204370 (sign-off count),bench coverage equiv structure crossings pass; placement and DRC pass in a second run; others not reached
 top_signoff_2,2026-12-25,aadc776 with the store of 6962fff,minv_top,sign-off of top_route_3 with the routed lane's views,-569.7,not read,-286.9,not judged,282 (260 M6 shorts),1871.2 (top cells),14788 final,gatesim and power now pass; macros fail (tree-stage LEF); IR VSS 100.8% at one cell; top hold buffers 14.07% of cell area
 top_route_5,2026-12-25,b59b266,minv_top,6_final and GDS,-486.0 (flow),-25.3 (flow),-412.2 (flow),1370,0 after 9 rounds (78 min; peak 7.3 GB),1909 (final cells),15261 final,routed lane's views (lane_route_4); spine rows one row further from the lanes; GDS 449 MB with the lane merged; 3264 hold buffers; 4 threads
-lane_signoff_2,2026-12-25,cecf2b9,minv_lane,sign-off of lane_route_4 in groups (two runs stopped by memory),-764.3,-5888.1 (flat),-245.7,not judged,pass (lane_signoff_1),31317 (final cells),204370 (sign-off count),lvs grid equiv bench coverage crossings placement pass; rtl open (8473 registers); size open
+lane_signoff_2,2026-12-25,cecf2b9,minv_lane,sign-off of lane_route_4 in groups (two runs stopped by memory),-764.3,-733.3,-245.7,not judged,pass (lane_signoff_1),31317 (final cells),204370 (sign-off count),lvs grid equiv bench coverage crossings placement pass; rtl open (8473 registers); size open
 top_signoff_3,2026-12-25,cecf2b9,minv_top,sign-off of top_route_5 in groups,-483.2,-20.0 (408 endpoints),-39.5 (SS); -186.7 (FF),not judged,drc stopped after 10 of 1303 windows,1909 (top cells),15261 final,macros routing grid ir power rtl pass; slew 145 pins; port skew 90.9 ps; top hold buffers 16.08%
 flat_final_1,2026-12-25,cecf2b9,both,flat timing of lane_route_4 and top_route_5,-764.3 (func SS),-5888.1,-245.7 (func SS); -252.6 (func FF),not judged,not judged,not read,not read,lane pins 619 to 643 ps; lane registers 1011 to 1381 ps; top registers 875 to 1231 ps at SS; 17.7 GB a session
