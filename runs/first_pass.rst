@@ -89,6 +89,8 @@ sdc          pass    22 items
 constrained  pass    19 items
 exceptions   pass    3 items
 power        pass
+gatesim      pass    the bench on the synthesized and final netlists (a group of
+                     its own)
 ir           pass    VSS 1.20% and VDD 1.08% of drop at the delay stages of a spine
                      subtree (557.7, 216.3 um), against the top's share of 2.6%
 lvs          pass    metal and vias traced to the cells' and lanes' pins
@@ -190,8 +192,9 @@ Summed IR drop          pass    VDD 1.082% top + 0.855% lane = 1.937%, VSS 1.199
                                 0.832% = 2.031%, at most 3%
 Clock table             fail    clk insertion 1,381.0 ps at SS against 595, spread
                                 506.0 ps; aclk 1,084.1 ps at SS against 714
-Scan shift simulation   not     the final netlists were not simulated for time
-                        run
+Scan shift simulation   pass    lane: 22,512 scan flops in 4 chains of 5,628, each
+                                shifted through at gate level; top: 1,931 flops, chains
+                                32 to 35 at gate level and 0 to 31 through lane models
 ======================  ======  ==========================================================
 
 The reset simulation had not compiled since the lane's operand copies:
