@@ -75,8 +75,17 @@ $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_STAMPS)
 	@mkdir -p $(LANE_WORK)/scan
 	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
-	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+# Placement ends with a setup repair at the placement's estimate, and the
+# repaired database stands as 3_place.
+LANE_PLACE_REPAIR_PASSES = 10
+
+$(eval $(call content_stamp,place_repair,flow/lane/place_repair.tcl,PLACE_REPAIR_PASSES=$(LANE_PLACE_REPAIR_PASSES)))
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_STAMPS)/place_repair.sha
+	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair \
+	  PLACE_REPAIR_PASSES=$(LANE_PLACE_REPAIR_PASSES)
+	cp $(LANE_RESULTS)/3_6_place_repair.odb $@
 
 LANE_CTS_INPUTS   = flow/lane/layout.mk flow/lane/cts.tcl flow/lane/cts_post.tcl
 LANE_ROUTE_INPUTS = flow/lane/layout.mk flow/lane/grt_pre.tcl

@@ -3,10 +3,12 @@
 # ============================================================================
 
 # Layers
-# Signals use M2 to M6, and the clock stays on M4 and above, where the
-# resistance is lowest.
+# Clocks may use M2 and M3 as well. The store's gated clock leaves stand in
+# the SRAM pin channels, where the SRAMs block M4, and with clocks held to
+# M4 to M6 the route took 58 of them up to 60 um out of their way
+# (run lane_eco_1).
 set_routing_layers -signal M2-M6
-set_routing_layers -clock  M4-M6
+set_routing_layers -clock  M2-M6
 
 # Capacities
 # The first global route overflowed horizontally in and above the pin

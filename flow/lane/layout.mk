@@ -36,9 +36,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/grt_pre.tcl
 # own violation count and sign-off's routing check judge the result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Slew, load and hold were repaired after placement and after the tree.
-# The setup repair at this stage is left out for the time it takes.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, setup and hold are repaired again at the global route's estimate,
+# because the route lengthens the repeater nets that pass the SRAM row 2 to
+# 5 times over their placement estimate (run lane_signoff_2).
 export SKIP_REPORT_METRICS = 1
 
 # ============================================================================
