@@ -519,9 +519,11 @@ Flat total                                 595 ps
 
 The top share is the larger because every tap is 735 um of wire from the
 pin. At 0.57 ps/um for a repeated M4 clock net, the wire alone would take
-419 ps (Iliamna-MINV Design Review, finding 10). On M6 at double width the
-resistance is about 5.9 ohm/um against 20.3 ohm/um on M4, taking the flow's
-layer values, and double spacing lowers the coupling. The delay of a
+419 ps (Iliamna-MINV Design Review, finding 10). The trunk is drawn on M6
+at three times the minimum width, because the kit's rule M6.W.3 forbids an
+even multiple. At double width the resistance would already be about
+5.9 ohm/um against 20.3 ohm/um on M4, taking the flow's layer values, and
+triple width lowers it further, while double spacing lowers the coupling. The delay of a
 repeated wire scales with the square root of its resistance times its
 capacitance, so it falls to about half, near 0.29 ps/um or 210 ps over
 735 um. That leaves about 110 ps of the 320 ps for the input buffer at the
@@ -624,6 +626,10 @@ the lane's clock tree on placement, but that lane did not converge in
 global route, so it is not part of the frozen RTL.
 
 A later change of the RTL needs a reason from a report, a review or a
-failing test, which its commit message gives. The misses that such a change
+failing test, which its commit message gives. One such change has been
+made since run lane_route_4. The round stage of the multiply-accumulate
+unit writes its increment as a prefix of AND gates, because the placed
+lane's worst paths ran through the ripple carry that synthesis made of it
+(runs lane_place_15 to 17). The misses that such a change
 may address, such as the lane's placed setup slack and its size, are
 listed with their figures in ``signoff/pending``.

@@ -309,16 +309,23 @@ module minv_cmac
   // With h = (2 * value) >>> shift, the rounded result is (h + 1) >>> 1 for
   // every shift including 0. Saturation is decided on h, so that only the
   // low WIDTH + 1 bits pass through the incrementer.
+  // The incrementer's carries are a Kogge-Stone prefix of ANDs, written
+  // out because synthesis maps an added constant to a ripple chain.
   function automatic logic signed [WIDTH-1:0] round_saturate(
     input logic signed [ACC_WIDTH-1:0] value,
     input logic [5:0]                  amount
   );
     logic signed [HALF_BITS-1:0] h;
+    logic [WIDTH:0]              carry;
     logic [WIDTH:0]              low;
     logic                        above;
     logic                        below;
     h     = ($signed({value, 1'b0})) >>> amount;
-    low   = h[WIDTH:0] + 1'b1;
+    carry = {h[WIDTH-1:0], 1'b1};
+    for (int span = 1; span <= WIDTH; span = 2 * span) begin
+      carry = carry & ((carry << span) | ({(WIDTH + 1){1'b1}} >> (WIDTH + 1 - span)));
+    end
+    low   = h[WIDTH:0] ^ carry;
     above = !h[HALF_BITS-1] && ((|h[HALF_BITS-2:WIDTH]) || (&h[WIDTH-1:0]));
     below = h[HALF_BITS-1] && !(&h[HALF_BITS-2:WIDTH]);
     if (above) begin
