@@ -155,7 +155,8 @@ cover. Bench runs are named by their ``+test`` value.
        0.57 ps/um for repeated M4, the top share of 350 ps could not be
        held and flat insertion reached about 690 ps against 595 ps.
      - medium
-     - The trunk runs on M6 at double width and spacing with LVT clock
+     - The trunk runs on M6 at three times the minimum width (an even
+       multiple is forbidden by the kit) and double spacing, with LVT clock
        buffers. The insertion is split 320 ps top, 260 ps lane and 15 ps
        margin.
      - clock table (flat insertion and spread per instance at SS and FF);

@@ -344,12 +344,14 @@ if {[llength [$clock_net getITerms]] != 1} {
 # Trunk routing
 # ----------------------------------------------------------------------------
 
-# Double width and spacing on M6. The rule is assigned to the trunk ahead
-# of the global and the detailed route. The global router takes it off a
-# net in a congested region and starts its rip-up rounds again, so the
-# route took 31 minutes and left the rule off seven of the 16 trunk nets
-# in run top_route_4.
-create_ndr -name clock_trunk -width {M6 0.064} -spacing {M6 0.072}
+# Wide M6 at three times the minimum width, with double spacing. The kit
+# forbids an even multiple of the minimum width, and the double width of
+# run top_route_5 drew six M6.W.3 markers (run top_signoff_4). The rule is
+# assigned to the trunk ahead of the global and the detailed route. The
+# global router takes it off a net in a congested region and starts its
+# rip-up rounds again, so the route took 31 minutes and left the rule off
+# seven of the 16 trunk nets in run top_route_4.
+create_ndr -name clock_trunk -width {M6 0.096} -spacing {M6 0.072}
 
 # No buffers other than the trunk's own
 set_dont_touch [get_nets [concat [list [$clock_net getName]] $::clock_trunk_nets]]

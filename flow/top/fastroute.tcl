@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.25
 
 # Trunk rule
-# Once the tree exists, the trunk takes its double width and spacing in
+# Once the tree exists, the trunk takes its wide rule and spacing in
 # the global route as well, so that its tracks are kept free for it.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] ne "NULL"} {
