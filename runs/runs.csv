@@ -59,4 +59,6 @@ top_signoff_5,2026-12-25,63a83c7,minv_top,design bench and goals,not judged,not 
 flat_final_2,2026-12-25,11baf82,both,flat timing of lane_route_4 and top_route_5 with the corrected script,-764.3 (func SS),-5888.1,-245.7 (func SS); -252.6 (func FF),not judged,not judged,not read,not read,parasitics item passes (0 loaded drivers unannotated; 9427 unloaded left out); slack and clock table as flat_final_1; 2 sessions at a time
 lane_place_15,2026-12-25,a4094f9,minv_lane,3_6 setup repair on the lane_place_9 placement,-59.8,-0.74,-11.9 (ideal clocks),not read,not run,not read,about 221000 placed,repair_timing at the placement's estimate: 266 resized; 36 buffers; 6 clones; 19 endpoints left in unit 0's round stage; 8 threads
 lane_place_16,2026-12-25,branch lane-round (not committed),minv_lane,3_6 setup repair,-113.0 (-214.6 before the repair),-0.44,-11.4 (ideal clocks),not read,not run,not read,not read,round stage's increment as a Kogge-Stone prefix: round stage -52.7 ps; unit 4's ir_m2 product -113.0 ps; 13 endpoints; 6 threads
-lane_place_17,2026-12-25,this commit,minv_lane,3_6 setup repair,-26.7 (-91.3 before the repair),-0.11,-11.6 (ideal clocks),GPL reverted to overflow 0.138 after a divergence,not run,35692 (synthesized),219474 synthesized; 228847 placed,prefix increment in the round stage; only the second timing-driven step keeps its buffers; 11 endpoints; 6 threads
+lane_place_17,2026-12-25,c694618,minv_lane,3_6 setup repair,-26.7 (-91.3 before the repair),-0.11,-11.6 (ideal clocks),GPL reverted to overflow 0.138 after a divergence,not run,35692 (synthesized),219474 synthesized; 228847 placed,prefix increment in the round stage; only the second timing-driven step keeps its buffers; 11 endpoints; 6 threads
+top_place_6,2026-12-25,branch top-enables (4cbc3c8 without its placement setting),minv_top,3_3 global placement (stopped by an assertion),not reached,not reached,not read,not reached,not run,not reached,not reached,first timing-driven step kept 29% more cell area at overflow 0.62; wirelength 6.4e5 to 1.09e7 um
+top_route_6,2026-12-25,branch top-enables (4cbc3c8),minv_top,6_final (not taken),-304.8 (func at SS; STA session),-70.5,-443.6 (flow at SS),not read,2 (M6 shorts),not read,not read,dispatcher enables -414 to -193 ps; scan and tap registers placed away from their pins; lane views of lane_route_4; 4 threads

@@ -78,3 +78,15 @@ inputs) and its global-route log was emptied, so the figures of this
 record come from the flow's console log. The GDS was then written by the
 flow's own stage alone. The copies now depend on a stamp of the content of
 their script and figures (commit cecf2b9).
+
+4 Placed timing
+===============
+
+The placed database of this run (``3_6_place_repair_timing``, at the
+frozen top RTL) was timed again in an OpenSTA session of the flow with
+the sign-off constraint of ``func`` and placement parasitics at SS. In
+that mode ``scan_en`` is held low, and every path is met, the worst by
++4.6 ps (``u_ctrl_ring.done_match_q[6]``). The flow's own constraint
+leaves ``scan_en`` free and also times the shift paths at 1.2 GHz, and its
+one failing endpoint is the scan input of ``u_wgt_read`` column 0's
+``tap_valid_q[0]`` at -285.7 ps, which the shift mode times at 100 MHz.
