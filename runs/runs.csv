@@ -62,3 +62,4 @@ lane_place_16,2026-12-25,branch lane-round (not committed),minv_lane,3_6 setup r
 lane_place_17,2026-12-25,c694618,minv_lane,3_6 setup repair,-26.7 (-91.3 before the repair),-0.11,-11.6 (ideal clocks),GPL reverted to overflow 0.138 after a divergence,not run,35692 (synthesized),219474 synthesized; 228847 placed,prefix increment in the round stage; only the second timing-driven step keeps its buffers; 11 endpoints; 6 threads
 top_place_6,2026-12-25,branch top-enables (4cbc3c8 without its placement setting),minv_top,3_3 global placement (stopped by an assertion),not reached,not reached,not read,not reached,not run,not reached,not reached,first timing-driven step kept 29% more cell area at overflow 0.62; wirelength 6.4e5 to 1.09e7 um
 top_route_6,2026-12-25,branch top-enables (4cbc3c8),minv_top,6_final (not taken),-304.8 (func at SS; STA session),-70.5,-443.6 (flow at SS),not read,2 (M6 shorts),not read,not read,dispatcher enables -414 to -193 ps; scan and tap registers placed away from their pins; lane views of lane_route_4; 4 threads
+lane_grt_5,2026-12-25,a4094f9,minv_lane,5_1 global route (stopped in its hold repair),-236.1 before repair; -222.8 after setup repair (estimate),-75.1 (estimate),-419.9 (estimate),0 after 21 extra rounds,not run,not read,239004 after the tree,clocks allowed on M2 to M6 went almost all to M2 and M3; store scan paths miss hold; clocks held to M4 to M6 again; 8 threads

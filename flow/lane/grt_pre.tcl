@@ -3,12 +3,13 @@
 # ============================================================================
 
 # Layers
-# Clocks may use M2 and M3 as well. The store's gated clock leaves stand in
-# the SRAM pin channels, where the SRAMs block M4, and with clocks held to
-# M4 to M6 the route took 58 of them up to 60 um out of their way
-# (run lane_eco_1).
+# The clock stays on M4 and above, where the resistance is lowest. Allowed
+# on M2 and M3, the router put nearly all clock wire there, among the
+# signals, and the store's scan paths missed hold by up to 420 ps at the
+# route's estimate (run lane_grt_5). The leaves that this range sends
+# round the SRAMs are routed again by the repair on the routed lane.
 set_routing_layers -signal M2-M6
-set_routing_layers -clock  M2-M6
+set_routing_layers -clock  M4-M6
 
 # Capacities
 # The first global route overflowed horizontally in and above the pin
