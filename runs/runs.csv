@@ -64,3 +64,4 @@ top_place_6,2026-12-25,branch top-enables (4cbc3c8 without its placement setting
 top_route_6,2026-12-25,branch top-enables (4cbc3c8),minv_top,6_final (not taken),-304.8 (func at SS; STA session),-70.5,-443.6 (flow at SS),not read,2 (M6 shorts),not read,not read,dispatcher enables -414 to -193 ps; scan and tap registers placed away from their pins; lane views of lane_route_4; 4 threads
 lane_grt_5,2026-12-25,a4094f9,minv_lane,5_1 global route (stopped in its hold repair),-236.1 before repair; -222.8 after setup repair (estimate),-75.1 (estimate),-419.9 (estimate),0 after 21 extra rounds,not run,not read,239004 after the tree,clocks allowed on M2 to M6 went almost all to M2 and M3; store scan paths miss hold; clocks held to M4 to M6 again; 8 threads
 top_route_7,2026-12-25,4960f80,minv_top,6_final (no GDS),-546.3 (flow),-24.0 (flow),-421.5 (flow),1486 at the global route,6 (4 spacing and 2 shorts at the column 1 tap),not read,not read,trunk rule 0.096 um on the placement of top_route_5; detailed route 67 min; lane views of lane_route_4; 4 threads
+lane_grt_6,2026-12-25,branch lane-round (lane sources of 2e67431),minv_lane,5_1 global route (stopped in its slew repair),-86.5 after the tree (placement parasitics),-13.6 after the tree,-32.7 after the tree,82 after two passes of 30 rounds (126 min),not run,not read,not read,placement of lane_place_17; clocks on M4 to M6; 14955 hold buffers; 8 threads
