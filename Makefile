@@ -42,7 +42,7 @@ LANE_SYNTH_INPUTS = $(if $(LANE_RTL_OVERRIDE),$(LANE_RTL_OVERRIDE),$(LANE_RTL)) 
   $(LANE_CONFIG) flow/lane/rtl.mk \
   constraints/minv_lane.flow.sdc constraints/minv_lane.impl.sdc flow/common/derate.tcl flow/common/scan_swap.tcl
 
-LANE_FLOORPLAN_INPUTS = flow/lane/core_size.tcl flow/lane/macros.tcl \
+LANE_FLOORPLAN_INPUTS = flow/common/outline.mk flow/lane/macros.tcl \
   flow/lane/tapcell.tcl flow/lane/pdn.tcl flow/lane/pins.tcl
 
 LANE_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/lane/global_place.tcl
@@ -87,7 +87,8 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_STAMPS)/pla
 	  PLACE_REPAIR_PASSES=$(LANE_PLACE_REPAIR_PASSES)
 	cp $(LANE_RESULTS)/3_6_place_repair.odb $@
 
-LANE_CTS_INPUTS   = flow/lane/layout.mk flow/lane/cts.tcl flow/lane/cts_post.tcl
+LANE_CTS_INPUTS   = flow/lane/layout.mk flow/lane/cts.tcl flow/lane/cts_post.tcl \
+  flow/lane/scan_restitch.tcl
 LANE_ROUTE_INPUTS = flow/lane/layout.mk flow/lane/grt_pre.tcl
 
 $(eval $(call content_stamp,cts,$(LANE_CTS_INPUTS),))
@@ -272,11 +273,15 @@ CHECK_LANE = CHECK_LEVELS=lane LANE_DB_GLOBAL=1 \
 test-floorplan: lane-ci
 	$(CHECK_LANE)
 	@mkdir -p $(CI_OUT)
-	if LANE_CONFIG=tests/cases/check_floorplan_bad/lane_config.mk $(CHECK_LANE) > $(CI_OUT)/check_floorplan_bad.log 2>&1; then \
+	if LANE_CONFIG=tests/cases/check_floorplan_bad/lane_config.mk \
+	  OUTLINE_CONFIG=tests/cases/check_floorplan_bad/outline.mk \
+	  $(CHECK_LANE) > $(CI_OUT)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad input"; exit 1; \
 	fi
 	grep -q "^FAIL lane routing layer" $(CI_OUT)/check_floorplan_bad.log
 	grep -q "^FAIL lane utilization setting" $(CI_OUT)/check_floorplan_bad.log
+	grep -q "^FAIL strip outline setting" $(CI_OUT)/check_floorplan_bad.log
+	grep -q "^FAIL lane die" $(CI_OUT)/check_floorplan_bad.log
 	@echo "check_floorplan failed on the bad lane settings, as it must"
 
 # The top is not placed in CI. Its early check reads the synthesized

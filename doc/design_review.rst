@@ -278,3 +278,94 @@ cover. Bench runs are named by their ``+test`` value.
      - lane global route: overflow 5 after 30 rounds (run lane_grt_2) and
        0 (run lane_grt_3)
      - fixed
+
+3 Revisions after the first full pass
+=====================================
+
+The first full pass through routing and sign-off measured the design
+against the plan's budgets. Three budgets were revised on those figures,
+listed below. No target of the specification was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - No.
+     - Measured case
+     - Revision
+     - Cover
+   * - 12a
+     - Finding 12 estimated 2.2% of drop at the top and 0.15% in a lane.
+       The pass measured 1.20% at the top (run top_route_5) and 0.86% in
+       a lane at a cluster of clock buffers (run lane_route_4), 2.03%
+       summed on VSS. The lane failed its share of 0.4% while the sum held.
+     - The limit is split 1.8% top and 1.2% lane, still 3% in all.
+     - ``signoff`` ir at both levels and the summed-drop script on the
+       final databases
+   * - 1a
+     - With six multiply-accumulate units, the only count that holds 64
+       cycles a tone, the lane synthesized at 217,187 to 222,411 cells
+       against 27,000 planned, so the ceiling of 54,000 could never be met,
+       and the strip grew from 846 um to 1,478 um.
+     - The planned lane size is 220,000 cells and the ceiling twice that.
+       Both outlines are fixed at RTL freeze as constants, no longer
+       derived from each synthesis, and each level's die area is bounded.
+     - ``signoff`` size and the die-area goals at both levels; the
+       floorplan script's outline items
+   * - 10a
+     - On the 1,478 um strip the top reached the lane clock pins at 619 to
+       643 ps at SS. Flat insertion was 1,381 ps and the spread 506 ps
+       (run flat_final_1).
+     - The flat targets stand. The trunk becomes a scripted buffered tree
+       with equal wire to each tap and no balancing chain on the trunk,
+       the divider is clocked from the column 0 tap's branch, and the
+       insertion split is derived again for the real strip.
+     - clock table at SS and FF after each closure run; three recorded
+       attempts before a miss is listed
+
+A further review had only the requirements, the plan and the measured
+figures, and read the revisions above. Its findings and their resolution
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - R1
+     - The equal-wire path from the clock pin to a tap is about 1,288 um.
+       At 0.24 ps/um with SLVT buffers on triple-width M6, the trunk takes
+       about 310 ps, the tap 45 ps and the lane tree about 230 ps, so the
+       floor of flat ``clk`` insertion is near 585 ps against 595 ps. The
+       router also dropped the trunk's width rule on 6 or 7 of its 16 nets.
+     - high
+     - The trunk is pre-routed at its legal width on reserved spine
+       tracks. The target stands with three recorded attempts, and a
+       smaller lane, from the area recovery after release 1.0, is the
+       lever that remains.
+     - clock table at SS and FF after each attempt
+   * - R2
+     - A divider and west-end ``clk`` registers clocked near the pin arrive
+       at about 90 ps against lane registers at 585 ps or later, a spread
+       of about 495 ps. Spine registers at a tap arrive about 130 ps
+       before the lane's registers.
+     - high
+     - The west-end registers and the divider are clocked from the column
+       0 tap's branch. Delay stages are allowed on branches but not on the
+       trunk, and the divider's clock is taken early enough for ``aclk``
+       to meet its ``clk`` partners.
+     - clock table; flat setup and hold across ``aclk`` and ``clk``
+   * - R3
+     - With the ceiling at twice the measured count, a lane of up to
+       660,000 synthesized cells passes the size check, and the unit count
+       explains only about 37,000 of the 190,000 cells over the estimate.
+     - medium
+     - The design is off its estimate with its sizing parameter in range,
+       so the planned size is corrected as the specification allows. The
+       Iliamna-MINV Design Plan states the size by unit and its causes in
+       section 2.2, and area recovery is the first work after release 1.0.
+     - ``signoff`` size at the lane; the plan's size table

@@ -319,7 +319,8 @@ Static IR drop                3% per rail, taking 3 mW per SRAM
 Throughput                    64 cycles per tone per lane, 1,992 tones within one 13.6 us
                               symbol (16,320 cycles)
 Weight read                   at most 8 cycles from request to first beat, from any lane
-Cells                         about 27,000 per lane and 12,000 at the top (estimate)
+Cells                         about 27,000 per lane and 12,000 at the top (estimate); the
+                              lane's planned size is corrected to 220,000 (section 2.2)
 ============================  =============================================================
 
 6 Floorplan
@@ -328,16 +329,25 @@ Cells                         about 27,000 per lane and 12,000 at the top (estim
 6.1 Lane
 --------
 
-The lane size is set so that cells, taps and SRAMs fill 53% of the core,
-from the synthesized area, as follows.
+The lane outline is fixed at RTL freeze. Its die is 355.968 x 206.280 um,
+and its core stands 0.432 um inside the west and east edges, 2.16 um above
+the south edge and 1.08 um below the north edge, which puts the rows and the
+SRAM pins on grid. Every run, the top's floorplan and the lane's abstract
+take the outline from one settings file of the flow, and the floorplan
+script holds the placed lane and the strip to it. The outline was sized so
+that cells, taps and SRAMs fill 53% of the core, as follows.
 
 * SRAMs: 6 x 16.72 x 84.0 = 8,427 um2.
-* Cells: 29,446 um2 after synthesis with scan flops.
+* Cells: 29,446 um2 after synthesis with scan flops (synthesis of run
+  lane_route_4).
 * Taps and end caps: about 18,800 of 0.0146 um2, one every 25 um in each
   row and one at each end of each row segment = 274 um2.
 * Core: (8,427 + 29,446 + 274) / 0.53 = 71,975 um2. At 1.75:1 the core is
   354.9 x 202.8 um, rounded to whole sites and row pairs 355.104 x
   203.040 um, and the die with its margins is 355.968 x 206.280 um.
+
+The frozen synthesis, with the round stage of section 9, has 29,083 um2 of
+cells, so it fills the fixed core at 52.4%.
 
 The pin edge of the lane faces the spine. Its six SRAMs stand along the
 opposite edge, flush with the core edge and with their long side
@@ -366,30 +376,32 @@ row MX, so that every lane's pin edge faces the spine. Lane L stands in
 column L div 2, in the lower row for even L. The size follows from the lane
 and the channels.
 
-* Width: west margin 12 + 4 lanes x 351.648 + 3 column channels x 10 + east
-  margin 12 = 1,460.59 um. The lanes snap to the routing tracks, which
-  makes the column channels 10.03 um.
-* Height: south margin 4 + lane 204.12 + spine 12 + lane 204.12 + north
-  margin 4 = 428.24 um, rounded up to 428.49 um (whole rows).
-* Ratio: 1,461 / 428 = 3.4:1. Area: 625,840 um2, of which the lanes take
-  8 x 71,778 = 574,224 um2.
+* Width: west margin 12 + 4 lanes x 355.968 + 3 column channels x 10 +
+  east margin 12 = 1,477.872 um. The lanes snap to the routing tracks,
+  which makes the column channels 9.98 to 10.03 um.
+* Height: south margin 4 + lane 206.28 + spine 12 + lane 206.28 + north
+  margin 4 = 432.56 um, rounded up to 432.81 um (whole rows).
+* Ratio: 1,478 / 433 = 3.4:1. Area: 639,638 um2, of which the lanes take
+  8 x 73,429 = 587,431 um2.
+
+The strip is fixed at RTL freeze with the lane outline.
 
 The lane origins (lower-left corners) are listed below.
 
-======  ======  ============================  ============================
-Column  x (um)  Lower row (R0, y = 4 um)      Upper row (MX, y = 220.1 um)
-======  ======  ============================  ============================
-0       12      lane 0                        lane 1
-1       373.7   lane 2                        lane 3
-2       735.3   lane 4                        lane 5
-3       1096.9  lane 6                        lane 7
-======  ======  ============================  ============================
+======  ========  ============================  =============================
+Column  x (um)    Lower row (R0, y = 4 um)      Upper row (MX, y = 222.28 um)
+======  ========  ============================  =============================
+0       12        lane 0                        lane 1
+1       378.000   lane 2                        lane 3
+2       743.952   lane 4                        lane 5
+3       1109.904  lane 6                        lane 7
+======  ========  ============================  =============================
 
-The spine spans y = 208.1 to 220.1 um. The west margin and the west end of the
+The spine spans y = 210.28 to 222.28 um. The west margin and the west end of the
 spine hold ``minv_axil_regs``, ``minv_clkdiv`` and the reset synchronizers.
 The dispatcher and the weight read path belong at the spine centre, with their
 pin registers at the north and south ends of the centre channel
-(x = 725.3 to 735.3 um), through which the Gram bus enters and the weight bus
+(x = 733.97 to 743.95 um), through which the Gram bus enters and the weight bus
 leaves. The placement of run top_grt_6 still draws the dispatcher to x = 460
 to 520 um, which is open. The 6,085 top cells of the synthesis, about 1,000 um2, have about
 51,600 um2 of spine, channels and margins.
@@ -411,8 +423,8 @@ below.
 =====  ==============================  =====================================================  ====
 Edge   Span                            Ports                                                  Pins
 =====  ==============================  =====================================================  ====
-North  centre third, x = 282 to 564    ``gram_``                                              99
-South  centre third, x = 282 to 564    ``wreq_``, ``wgt_``                                    208
+North  centre, x = 699 to 779          ``gram_``                                              99
+South  centre, x = 679 to 799          ``wreq_``, ``wgt_``                                    208
 West   whole edge, ``clk`` at spine    ``clk``, resets, ``aclk_phase``, ``s_axi_``, ``irq``,  185
                                        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 =====  ==============================  =====================================================  ====
@@ -438,41 +450,41 @@ SoC's bumps, with several feed points under each bump pad.
 7 Clock structure
 =================
 
-The distances in this section and in section 8.2 were derived for the
-planned strip of 846 um. At the synthesized lane size the strip is
-1,461 um long, the spine centre is at x = 730 um and the column centres at
-x = 188, 549, 911 and 1,273 um, so every tap is about 1,273 um of wire from
-the clock pin. The insertion split is derived again from the first clock
-tree, which is the cover of review finding 10.
-
 The ``clk`` pin is at the middle of the west edge, in line with the spine.
-A trunk runs along the spine on M6 at twice the minimum width and spacing,
-driven by LVT clock buffers. It runs to the spine centre (x = 423 um) and
-splits there into a balanced tree with one tap at the centre of each column
-(x = 111, 319, 527 and 735 um). Every tap is reached over the same length of
-wire, 423 + 208 + 104 = 735 um, which is also the straight distance from the
-pin to the east tap (12 + 3 x 208 + 99). Each tap drives the clock pins of
-the two mirrored lanes of its column and the spine registers near it.
+The lane clock pins face the spine at the column centres, x = 190, 556, 922
+and 1,288 um, so the farthest tap is 1,288 um of wire from the pin. The
+distances of the first plan, for a strip of 846 um, no longer hold.
 
-Spine registers that exchange data with a lane are clocked from that lane's
-tap, so a lane boundary sees the spread of one tap only. Every ``clk`` sink,
-in the lanes and in the spine, is balanced to one flat insertion. The spine
-registers at a tap therefore carry local delay that matches the lane's own
-tree.
+The top clock is a trunk that the project's own script builds, not the
+tree builder's balancing. Its buffers are placed by query along the spine,
+at a spacing derived from the trunk's resistance and capacitance, and it is
+pre-routed on M6 at three times the minimum width and twice the spacing,
+on tracks reserved in the spine. Each column tap is reached over the same
+length of wire, about 1,288 um, and the trunk itself carries no delay
+chain. Each tap drives the clock pins of the two mirrored lanes of its
+column and the spine registers near it. Spine registers that exchange data
+with a lane are clocked from that lane's tap, so a lane boundary sees the
+spread of one tap only.
 
-Inside a lane the flow builds the tree from the lane clock pin. The SRAM
-clock pins are taken one buffer level above the wrapper registers. The
-first pass (run lane_cts_1) keeps the tree builder's own arrangement
-instead, which puts the SRAM clock pins and the clock gates on a tree of
-their own, balanced against the register tree with delay buffers. Hung on
-the register tree by a hook after the tree, two SRAM clock pins landed on a
-balancing delay chain and arrived 170 ps after the registers that write
-them. With 20,825 flops in the lane, against about 5,500 planned, the tree
-measured about 440 ps from the lane clock pin at SS with placement
-parasitics, against the lane share of 260 ps. The
-``aclk`` tree starts at the divider output and drives the ``aclk`` registers
-at the west end, balanced to the ``clk`` registers that they exchange data
-with.
+The divider and the west-end ``clk`` registers are clocked from the branch
+of the column 0 tap, not from the pin, because clocked near the pin they
+would arrive about 495 ps ahead of the lanes' registers. Delay stages are
+allowed on the branches to spine and west-end registers, so that those
+registers arrive with the lanes' registers. The divider's clock is taken
+early enough that its clock-to-output and the ``aclk`` tree bring the
+``aclk`` registers to the arrival of their ``clk`` partners.
+
+Inside a lane the flow builds the tree from the lane clock pin, with the
+clock gates at the root level and the SRAM clock pins taken one level
+early. After the tree the scan chains are reordered so that the flops of
+one leaf follow each other (section 8.4). The lane's abstract carries its
+measured insertion, so that the top balances to it. The first pass kept
+the tree builder's own arrangement, which puts the SRAM clock pins and the
+clock gates on a tree of their own, balanced against the register tree
+with delay buffers (run lane_cts_1). With 20,825 flops in the lane, against
+about 5,500 planned, that tree measured about 440 ps from the lane clock pin
+at SS with placement parasitics. The top reached the lane clock pins at 619
+to 643 ps, and the flat insertion was 1,381 ps (run flat_final_1).
 
 8 Budgets
 =========
@@ -506,35 +518,34 @@ inside the block.
 8.2 Clock insertion and skew
 ----------------------------
 
-The flat insertion of ``clk`` at SS is split as follows.
+The flat insertion of ``clk`` at SS is split as follows, for the strip of
+1,478 um.
 
 =========================================  ========
 Share                                      Budget
 =========================================  ========
-Top, ``clk`` pin to lane clock pin         320 ps
-Lane, lane clock pin to register or SRAM   260 ps
-Margin                                     15 ps
+Trunk, ``clk`` pin to column tap           310 ps
+Column tap to lane clock pin               45 ps
+Lane, lane clock pin to register or SRAM   230 ps
+Margin                                     10 ps
 Flat total                                 595 ps
 =========================================  ========
 
-The top share is the larger because every tap is 735 um of wire from the
-pin. At 0.57 ps/um for a repeated M4 clock net, the wire alone would take
-419 ps (Iliamna-MINV Design Review, finding 10). The trunk is drawn on M6
-at three times the minimum width, because the kit's rule M6.W.3 forbids an
-even multiple. At double width the resistance would already be about
-5.9 ohm/um against 20.3 ohm/um on M4, taking the flow's layer values, and
-triple width lowers it further, while double spacing lowers the coupling. The delay of a
-repeated wire scales with the square root of its resistance times its
-capacitance, so it falls to about half, near 0.29 ps/um or 210 ps over
-735 um. That leaves about 110 ps of the 320 ps for the input buffer at the
-pin, the LVT buffer stages and the tap's drive into two lane clock pins and
-its spine registers.
+The trunk's share follows from its length. Every tap is reached over about
+1,288 um of wire. SLVT ``BUFx16f`` repeaters on M6 at three times the
+minimum width (the kit's rule M6.W.3 forbids an even multiple) and twice
+the spacing give about 0.24 ps/um, so the trunk takes 1,288 x 0.24 = 309 ps.
+At 0.57 ps/um for a repeated M4 clock net the same length would take
+734 ps (Iliamna-MINV Design Review, findings 10 and R1). The tap's share
+covers its drive into two lane clock pins and its spine registers.
 
-The lane share covers a tree of about five buffer levels from the lane clock
-pin to about 5,500 flops and six SRAM clock pins, the farthest about 212 um
-of wire away (99 um along the edge and 113 um deep). The 15 ps margin covers
-the difference between the lane's insertion in its own run, with an ideal
-slew at its clock pin, and in the flat run, where the tap drives it.
+The lane share covers a tree from the lane clock pin to about 21,000 flops
+and six SRAM clock pins, the farthest about 380 um of wire away (178 um
+along the edge and 203 um deep), with the clock gates at the root level.
+About six buffer levels are needed, so 230 ps is near the tree's floor and
+the total has no margin beyond the 10 ps above. A smaller lane shortens
+the strip and the trunk by about 21 ps for each 100 um, which is the lever
+left after release 1.0.
 
 The skew limit of 100 ps holds flat over every register and SRAM clock pin,
 per clock. The plan gives each lane's own spread, the early SRAM clock pins
@@ -573,15 +584,18 @@ clock), and its current only goes from the M6 straps down to the rails,
 since the top's M7 straps meet them all over the lane.
 
 The design review estimated about 2.2% for the top and about 0.15% for a
-lane. The split below gives each level its own margin above that estimate.
+lane. The first full pass measured 1.20% at the top (run top_route_5) and
+0.86% in a lane (run lane_route_4), at a cluster of clock buffers, which
+summed to 2.03% on VSS. The split below follows the measured figures and
+keeps the sum at 3%.
 
-==============================  =======  ========
-Level                           Share    At 0.7 V
-==============================  =======  ========
-Top, bumps to lane pins         2.6%     18.2 mV
-Lane, pins to cells             0.4%     2.8 mV
-Sum                             3.0%     21.0 mV
-==============================  =======  ========
+==============================  =======  ========  ========
+Level                           Share    At 0.7 V  Measured
+==============================  =======  ========  ========
+Top, bumps to lane pins         1.8%     12.6 mV   1.20%
+Lane, pins to cells             1.2%     8.4 mV    0.86%
+Sum                             3.0%     21.0 mV   2.03%
+==============================  =======  ========  ========
 
 Each level is analysed on its own, and a script adds the top's drop at each
 lane's pins to that lane's own worst drop.
@@ -595,9 +609,17 @@ top. The largest demand in a lane is the 828 SRAM inputs (6 x 138: 128 data,
 8 address, write enable and enable), each with the macro's hold of 50 ps
 before derating. The SRAM clock pins are therefore taken one buffer level
 above the wrapper registers, so that the macro's clock arrives earlier than
-the arbiter registers that launch into it by that buffer's delay. The scan
-chains are stitched by location, so that neighbouring flops on a chain
-mostly share a leaf buffer. The lane size includes the remaining repair.
+the arbiter registers that launch into it by that buffer's delay. The lane
+size includes the remaining repair.
+
+Scan shift paths are the other demand. The chains are stitched by location
+at placement, before the tree exists, and about half of their links then
+join flops of two leaf nets. The first tree of the frozen lane needed
+14,955 hold buffers, nearly all on such links (run lane_grt_6). After the
+tree each chain keeps its flops and ends, and its interior is reordered so
+that the flops of one leaf follow each other. On the same tree this cut
+the links between leaves from 10,960 to 1,490 and the shift links below
+the hold margin of 15 ps from 7,183 to 3,404 (run lane_tree_4).
 
 Synthesis maps to RVT cells. Timing repair may use LVT cells and, where they
 do not close a path, SLVT cells, which must stay at or below 35% of the

@@ -8,6 +8,7 @@
 #   LANE_DB            placed and stitched lane (3_place.odb)
 #   TOP_CONFIG         top settings (default flow/top/config.mk)
 #   LANE_CONFIG        lane settings (default flow/lane/config.mk)
+#   OUTLINE_CONFIG     fixed outlines (default flow/common/outline.mk)
 #   CHECK_LEVELS       levels whose databases are checked (default "lane top");
 #                      CI places only the lane, and LANE_DB may then be the
 #                      globally placed lane (3_3_place_gp.odb)
@@ -87,6 +88,20 @@ proc open_db {variable} {
 set levels      [expr {[info exists env(CHECK_LEVELS)] ? $env(CHECK_LEVELS) : "lane top"}]
 set top_config  [expr {[info exists env(TOP_CONFIG)] ? $env(TOP_CONFIG) : "flow/top/config.mk"}]
 set lane_config [expr {[info exists env(LANE_CONFIG)] ? $env(LANE_CONFIG) : "flow/lane/config.mk"}]
+set outline_config [expr {[info exists env(OUTLINE_CONFIG)] ? $env(OUTLINE_CONFIG) : "flow/common/outline.mk"}]
+
+# Outline boxes are compared in whole nanometres.
+proc same_box {block box values} {
+  lassign $values x0 y0 x1 y1
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr {[$box xMin] == round($x0 * $dbu) && [$box yMin] == round($y0 * $dbu) &&
+                [$box xMax] == round($x1 * $dbu) && [$box yMax] == round($y1 * $dbu)}]
+}
+
+proc box_text {block box} {
+  return [format "%.3f %.3f %.3f %.3f" [um $block [$box xMin]] [um $block [$box yMin]] \
+    [um $block [$box xMax]] [um $block [$box yMax]]]
+}
 
 # ----------------------------------------------------------------------------
 # Netlist walks
@@ -241,6 +256,25 @@ run_check "gaps (settings)" {
   }
 }
 
+# The strip must follow from the lane outline and the gaps, on whole sites
+# and rows.
+run_check "outline (settings)" {
+  set lane_width  [setting $outline_config LANE_DIE_WIDTH]
+  set lane_height [setting $outline_config LANE_DIE_HEIGHT]
+  set top_width   [setting $outline_config TOP_DIE_WIDTH]
+  set top_height  [setting $outline_config TOP_DIE_HEIGHT]
+  set width  [expr {2 * [setting $top_config FLOORPLAN_MARGIN_WEST_EAST] + 4 * $lane_width + \
+    3 * [setting $top_config FLOORPLAN_CHANNEL]}]
+  set height [expr {2 * [setting $top_config FLOORPLAN_MARGIN_NORTH_SOUTH] + 2 * $lane_height + \
+    [setting $top_config FLOORPLAN_SPINE]}]
+  set width  [expr {ceil($width / 0.054 - 1e-6) * 0.054}]
+  set height [expr {ceil($height / 0.270 - 1e-6) * 0.270}]
+  check "strip outline setting" \
+    [expr {abs($width - $top_width) < 0.0005 && abs($height - $top_height) < 0.0005}] \
+    [format "%s x %s um, from lane %s x %s um and the gaps %.3f x %.3f um" \
+      $top_width $top_height $lane_width $lane_height $width $height]
+}
+
 run_check "lane utilization (settings)" {
   set value [setting $lane_config LANE_UTILIZATION]
   check "lane utilization setting" [expr {$value == $lane_utilization_target}] \
@@ -250,6 +284,18 @@ run_check "lane utilization (settings)" {
 # ----------------------------------------------------------------------------
 # Lane floorplan
 # ----------------------------------------------------------------------------
+
+run_check "lane outline" {
+  set db    [open_db LANE_FLOORPLAN_DB]
+  set block [[$db getChip] getBlock]
+  set die_values  [list 0 0 [setting $outline_config LANE_DIE_WIDTH] [setting $outline_config LANE_DIE_HEIGHT]]
+  set core_values [setting $outline_config LANE_CORE]
+  check "lane die" [same_box $block [$block getDieArea] $die_values] \
+    "[box_text $block [$block getDieArea]], fixed $die_values"
+  check "lane core" [same_box $block [$block getCoreArea] $core_values] \
+    "[box_text $block [$block getCoreArea]], fixed $core_values"
+  odb::dbDatabase_destroy $db
+}
 
 run_check "lane utilization" {
   set db    [open_db LANE_FLOORPLAN_DB]
@@ -416,6 +462,19 @@ if {"top" ni $levels} {
 run_check "top database" {
   set top_db    [open_db TOP_DB]
   set top_block [[$top_db getChip] getBlock]
+}
+
+run_check "top outline" {
+  set block $top_block
+  set die_values [list 0 0 [setting $outline_config TOP_DIE_WIDTH] [setting $outline_config TOP_DIE_HEIGHT]]
+  check "top die" [same_box $block [$block getDieArea] $die_values] \
+    "[box_text $block [$block getDieArea]], fixed $die_values"
+  set master [$top_db findMaster minv_lane]
+  set size [list [um $block [$master getWidth]] [um $block [$master getHeight]]]
+  set fixed [list [setting $outline_config LANE_DIE_WIDTH] [setting $outline_config LANE_DIE_HEIGHT]]
+  check "lane abstract size" \
+    [expr {abs([lindex $size 0] - [lindex $fixed 0]) < 0.0005 && abs([lindex $size 1] - [lindex $fixed 1]) < 0.0005}] \
+    "minv_lane $size um, fixed $fixed"
 }
 
 run_check "lanes" {

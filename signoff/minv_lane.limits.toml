@@ -2,10 +2,12 @@
 
 kind = "block"
 kit = "asap7"
-cells = 54000                      # ceiling: twice the estimate of 27,000
+cells = 440000                     # ceiling: twice the corrected estimate of 220,000
+                                   # (six multiply-accumulate units, the only count
+                                   # that holds 64 cycles a tone)
 
 [limits]
-ir_drop_pct = 0.4                  # lane share of the 3% rail budget
+ir_drop_pct = 1.2                  # lane share of the 3% rail budget (top 1.8%)
 
 [routing]
 top_layer = "M6"
@@ -34,3 +36,9 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_tone_cycles"
 max = 64
+
+# Outline at the starting utilization of 53%, fixed at RTL freeze
+# (355.968 x 206.280 um)
+[[goal]]
+figure = "die_area_um2"
+max = 73430

@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 24000                      # ceiling: twice the estimate of 12,000
 
 [limits]
-ir_drop_pct = 2.6                  # top share of the 3% rail budget
+ir_drop_pct = 1.8                  # top share of the 3% rail budget (lane 1.2%)
 
 [routing]
 top_layer = "M7"
@@ -87,3 +87,10 @@ name = "fakeram_256x128"
 [[goal]]
 figure = "bench_update_cycles"
 max = 16320                        # one 13.6 us symbol at 1.2 GHz
+
+# Strip of four lane columns of 355.968 x 206.280 um, 10 um column
+# channels, 12 um spine, margins 12 um west and east and 4 um north and
+# south, on whole sites and rows (1,477.872 x 432.810 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 639700

@@ -78,6 +78,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Master of the output port buffers
+set port_buffer_master NULL
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+      set port_buffer_master $master
+    }
+  }
+  if {$port_buffer_master ne "NULL"} {
+    break
+  }
+}
+if {$port_buffer_master eq "NULL"} {
+  utl::error FLW 7205 "scan_stitch: no buffered output port to take the buffer master from"
+}
+
 # Chains
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
 puts $chain_file "# Scan chains of $::env(DESIGN_NAME), written by scan_stitch.tcl (generated)"
@@ -147,7 +168,20 @@ foreach clock_entry $::env(SCAN_CHAINS) {
         }
       }
     }
-    $out_bterm connect $net
+    # Port buffer
+    # The flow buffers the ports before the chains exist, so scan_out gets
+    # its buffer here, of the master that drives the other output ports.
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm Y] connect $port_net
+    $out_bterm connect $port_net
+    set pin_box [lindex [[lindex [$out_bterm getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 
     utl::info FLW 7204 "scan_stitch: chain $index on $clock_name, [llength $order] flops"
   }

@@ -61,9 +61,12 @@ export POST_SYNTH_TCL = $(COMMON_FLOW)/scan_swap.tcl
 # Floorplan
 # ============================================================================
 
+# The outline is fixed, so every run, the top's floorplan and the lane's
+# abstract share it. LANE_UTILIZATION is the target that it was sized to.
+include $(COMMON_FLOW)/outline.mk
 export LANE_UTILIZATION = 53
-export LANE_ASPECT      = 1.75
-export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/core_size.tcl
+export DIE_AREA         = 0 0 $(LANE_DIE_WIDTH) $(LANE_DIE_HEIGHT)
+export CORE_AREA        = $(LANE_CORE)
 
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO    = 1.0 1.0

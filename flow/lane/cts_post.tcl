@@ -6,6 +6,9 @@
 # SDC is read again with the tree built before the repair.
 set ::clock_tree_built 1
 source $::env(LANE_SDC)
+
+# Scan chains by tree leaf
+source flow/lane/scan_restitch.tcl
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

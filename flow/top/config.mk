@@ -98,8 +98,9 @@ export FLOORPLAN_MARGIN_NORTH_SOUTH = 4
 export FLOORPLAN_SPINE              = 12
 export FLOORPLAN_CHANNEL            = 10
 
-export DIE_AREA            := $(shell tclsh $(TOP_FLOW_DIR)/die_area.tcl die $(LANE_LEF))
-export CORE_AREA           := $(shell tclsh $(TOP_FLOW_DIR)/die_area.tcl core $(LANE_LEF))
+include $(PROJECT_DIR)/flow/common/outline.mk
+export DIE_AREA             = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA            = $(TOP_CORE)
 
 export IO_CONSTRAINTS       = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl

@@ -22,7 +22,7 @@ TOP_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                LANE_ABSTRACT_DIR=$(LANE_ABSTRACT_DIR) \
                DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-TOP_SETTINGS = flow/top/config.mk flow/top/die_area.tcl
+TOP_SETTINGS = flow/top/config.mk flow/common/outline.mk
 
 .PHONY: top-synth top-floorplan top-place top-grt top-check
 
