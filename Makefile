@@ -45,7 +45,7 @@ LANE_SYNTH_INPUTS = $(if $(LANE_RTL_OVERRIDE),$(LANE_RTL_OVERRIDE),$(LANE_RTL)) 
 LANE_FLOORPLAN_INPUTS = flow/common/outline.mk flow/lane/macros.tcl \
   flow/lane/tapcell.tcl flow/lane/pdn.tcl flow/lane/pins.tcl
 
-LANE_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/lane/global_place.tcl
+LANE_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/lane/global_place.tcl flow/lane/place_band.tcl
 
 # Content stamps
 # A stamp is rewritten only when the content of its inputs or the

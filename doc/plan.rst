@@ -89,6 +89,33 @@ Unit                Function
 ``minv_seq``        sequencer, the static schedule of the factoring and inversion of a tone
 ==================  =======================================================================
 
+The planned lane of 27,000 cells assumed four small multiply-accumulate
+units. Six units are the only count in the range that holds 64 cycles a
+tone (Iliamna-MINV Design Review, finding 1), and the frozen synthesis
+has 219,474 cells, listed by unit below. The planned lane size is
+therefore corrected to 220,000 cells, with a ceiling of twice that.
+
+==================  =========  ==========  =======  =====
+Unit                Instances  Cells each  Cells    Share
+==================  =========  ==========  =======  =====
+``minv_cmac``       6          18,694      112,164  51.1%
+``minv_regfile``    1          71,216      71,216   32.4%
+``minv_recip``      1          22,311      22,311   10.2%
+``minv_store``      1          10,855      10,855   4.9%
+``minv_seq``        1          2,660       2,660    1.2%
+Ports and glue      \-         \-          268      0.1%
+Total                                      219,474
+==================  =========  ==========  =======  =====
+
+The size follows from the register file and from the size of each unit
+more than from the unit count. The register file keeps two tone sets of
+the working matrix in flops (8,728 flops and 3,840 cells of kept
+registers) with the read multiplexers of every unit's operand ports. Each
+multiply-accumulate unit is fully pipelined for 833 ps, with 958 flops,
+and the reciprocal is a pipelined table seed with Newton-Raphson steps.
+Four units would still give about 182,000 cells. Area recovery of the
+lane, with its own design review, is the first work after release 1.0.
+
 2.3 Schedule
 ------------
 

@@ -6,10 +6,11 @@
 # Clock tree
 # ============================================================================
 
-# LVT buffers, as for the flops. The tree builder puts the SRAM clock pins
-# and the clock gates on a tree of their own and balances it against the
-# register tree with delay buffers.
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT buffers, which took 70 ps off the LVT tree at SS (run lane_tree_3).
+# The hook ahead of the tree builder sets the clock gates and the register
+# tree's root at one hub, and the hook after it joins the SRAM clock pins to
+# the register tree one level above the leaves.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(LANE_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(LANE_FLOW)/cts_post.tcl
 
