@@ -394,6 +394,16 @@ the lane overflowed there (run lane_grt_1). In one row the SRAMs are passed
 only by the wiring of the store, and the logic on either side joins through
 the band.
 
+The store's buses leave the pin channels northward and turn along the top
+of the SRAM row, and the units west and east of the row reach the channels
+round its upper corners. Global placement therefore keeps a band 18 um
+deep above the row, and 12 um wide beside its upper 24 um, at 40% of the
+usual cell density. The band is a placement blockage of partial density
+that is removed after global placement, so legalization and repair do not
+see it. On the same netlist it cut the gcells over capacity after five
+and ten rounds of the global route from 3,134 and 722 to 743 and 73, and
+the route ended with none (runs lane_grt_7 and lane_grt_8).
+
 6.2 Top
 -------
 
@@ -650,7 +660,8 @@ the hold margin of 15 ps from 7,183 to 3,404 (run lane_tree_4).
 
 Synthesis maps to RVT cells. Timing repair may use LVT cells and, where they
 do not close a path, SLVT cells, which must stay at or below 35% of the
-cells at each level. The trunk's clock buffers are LVT.
+cells at each level. The trunk's repeaters are SLVT and the clock buffers
+below the taps LVT.
 
 8.5 Throughput
 --------------

@@ -22,6 +22,7 @@ sta::worst_slack_cmd max
 set corner $::env(CORNERS)
 top_clock_table "Final clock arrival at the $corner corner alone, in ps, late and early" \
   $::env(REPORTS_DIR)/6_clock_$corner.rpt
+top_trunk_table "Trunk at the $corner corner alone, extracted" $::env(REPORTS_DIR)/6_trunk_$corner.rpt
 top_report_slack "Final slack at the $corner corner alone, committed constraints" \
   $::env(REPORTS_DIR)/6_slack_$corner.rpt
 report_clock_skew -digits 1

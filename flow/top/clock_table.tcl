@@ -96,3 +96,40 @@ proc top_clock_table {title file} {
   close $report
   puts [exec cat $file]
 }
+
+# One line for each tap: the late arrival at the tap buffer's input, the
+# distance run from the clk pin through the trunk buffers, and the delay
+# per um over that distance
+proc top_trunk_table {title file} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set report [open $file w]
+  puts $report $title
+  puts $report ""
+  puts $report [format "%-6s %8s %12s %10s %9s" tap buffers "length (um)" "tap (ps)" "ps/um"]
+  foreach column {0 1 2 3} {
+    set iterm  [[$block findInst clk_tap_$column] findITerm A]
+    set tap    [get_property [get_pins clk_tap_$column/A] arrival_max_rise]
+    set length 0
+    set count  0
+    while {1} {
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] -> load_x load_y
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set bterm [lindex [$net getBTerms] 0]
+        lassign [$bterm getFirstPinLocation] -> drive_x drive_y
+        set length [expr {$length + abs($load_x - $drive_x) + abs($load_y - $drive_y)}]
+        break
+      }
+      lassign [$driver getAvgXY] -> drive_x drive_y
+      set length [expr {$length + abs($load_x - $drive_x) + abs($load_y - $drive_y)}]
+      incr count
+      set iterm [[$driver getInst] findITerm A]
+    }
+    puts $report [format "%-6s %8d %12.1f %10.1f %9.3f" "clk $column" $count \
+      [expr {$length / double($dbu)}] $tap [expr {$tap * $dbu / double($length)}]]
+  }
+  close $report
+  puts [exec cat $file]
+}

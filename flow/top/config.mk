@@ -145,11 +145,20 @@ export TNS_END_PERCENT      = 100
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 
-# Seven trunk pieces of about 181 um reach every tap. In the placement
-# estimate, pieces of 104 and 146 um moved the tap arrival by less than
-# 20 ps, and pieces of 243 um made it 53 ps later.
-export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
-export TOP_TRUNK_SPACING      = 190
+# SLVT repeaters on the triple-width M6 trunk. With the BUFx16f's drive of
+# about 0.3 kohm, the delay per um of the repeated wire is nearly flat from
+# 180 to 300 um between repeaters, so the root run takes three pieces of
+# 246 um and the other runs pieces of 183 um. The flow's extraction gives
+# the wide wire the single-width resistance (12.5 ohm/um) and reads
+# 0.42 ps/um at SS; at a third of that resistance the trunk reads 0.24 ps/um
+# (run top_clock_1). The branch, west-end and subtree roots are LVT.
+export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
+export TOP_TRUNK_SPACING      = 250
+export TOP_ROOT_BUFFER        = BUFx16f_ASAP7_75t_L
+
+# Column 0 registers west of this x (um) form the west-end group, which
+# shares its branch with the divider.
+export TOP_WEST_REGISTERS_X   = 150
 
 # Delay stages of the subtrees, about 20 ps each at SS
 export TOP_DELAY_BUFFER       = BUFx2_ASAP7_75t_L

@@ -5,6 +5,7 @@
 set ::clock_block  [ord::get_db_block]
 set ::clock_dbu    [$::clock_block getDbUnitsPerMicron]
 set ::clock_trunk_master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
+set ::clock_root_master  [[ord::get_db] findMaster $::env(TOP_ROOT_BUFFER)]
 
 proc clock_um {value} {
   expr {double($value) / $::clock_dbu}
@@ -204,11 +205,21 @@ proc clock_column_of {x columns} {
   return [lindex $best 1]
 }
 
+proc clock_mean_x {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set total [expr {$total + ([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  clock_um [expr {$total / [llength $iterms]}]
+}
+
 # A unit is a subtree that gets its own delay after the tree: the plain
 # registers of a column, or one clock gate with its registers.
 set ::clock_units {}
 set lane_pins {}
 set register_pins {}
+set west_pins {}
 set divider_pin {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -224,6 +235,8 @@ foreach iterm [$clock_net getITerms] {
     set gated_net [[$inst findITerm GCLK] getNet]
     dict set ::clock_units gate_[$inst getName] [dict create \
       column $column root [list [$inst getName] CLK] net [$gated_net getName]]
+  } elseif {$column == 0 && $x < $::env(TOP_WEST_REGISTERS_X)} {
+    lappend west_pins $iterm
   } else {
     dict lappend register_pins $column $iterm
   }
@@ -252,29 +265,13 @@ foreach column {0 1 2 3} half {0 0 1 1} start [list $west_half $west_half $east_
     [lindex $half_nets $half] $start [lindex $taps $column]]
 }
 
-# The divider register takes its clock from the piece of the root run
-# that passes it, near the west end, and gets its delay after the tree.
-set divider_x [clock_um [[$divider_inst getBBox] xMin]]
-set divider_source [lindex $::clock_trunk_nets 0]
-foreach name $::clock_trunk_nets {
-  if {[string match clk_trunk_root_* $name]
-      && [clock_um [[[$::clock_block findInst [regsub {_net$} $name {}]] getBBox] xMin]] <= $divider_x} {
-    set divider_source $name
-  }
-}
-set ::clock_divider [dict create source $divider_source \
-  root [list $divider_name [[$divider_pin getMTerm] getName]] net [$aclk_net getName]]
-$divider_pin disconnect
-$divider_pin connect [$::clock_block findNet $divider_source]
-utl::info FLW 29 "Divider register $divider_name clocked from $divider_source."
-
 # The cells from the divider register to the aclk buffer are the source of
 # aclk. They are fixed side by side and their nets are dont_touch, so that
 # hold repair on the divider's own logic puts no buffers in the clock. The
-# aclk buffer takes the trunk buffer's drive for its wire to the aclk tree.
+# aclk buffer takes the root buffer's drive for its wire to the aclk tree.
 set divider_box [$divider_inst getBBox]
 set_dont_touch [get_nets [lmap net $source_nets {$net getName}]]
-$aclk_buffer swapMaster $::clock_trunk_master
+$aclk_buffer swapMaster $::clock_root_master
 foreach inst $source_cells {
   if {[string match INV* [[$inst getMaster] getName]]} {
     $inst swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
@@ -291,32 +288,38 @@ foreach inst [concat [list $divider_inst] $source_cells [list $aclk_buffer]] {
 }
 
 # ----------------------------------------------------------------------------
-# Taps
+# Taps and branches
 # ----------------------------------------------------------------------------
 
-# Each tap buffer drives the clock pins of its two lanes and one root
-# buffer for the plain registers of its column. The clock gates hang on the
-# tap net until their delay is inserted.
+# Each tap buffer drives the clock pins of its two lanes and one branch
+# buffer. The branch carries the spine registers of the column: one root
+# buffer for its plain registers and the clock gates, which hang on the
+# branch until their delay is inserted.
+proc clock_root_buffer {name x y input_net} {
+  set inst [odb::dbInst_create $::clock_block $::clock_root_master $name]
+  lassign [clock_free_site $x $y [$::clock_root_master getWidth]] left bottom orient
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $::clock_block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
 set ::clock_tap_nets {}
 foreach column {0 1 2 3} {
-  set tap_net [clock_trunk_buffer clk_tap_$column [lindex $taps $column] \
-    $::clock_spine_y [lindex $column_nets $column]]
+  set tap_x   [lindex $taps $column]
+  set tap_net [clock_trunk_buffer clk_tap_$column $tap_x $::clock_spine_y [lindex $column_nets $column]]
   lappend ::clock_tap_nets [$tap_net getName]
   foreach iterm [dict get $lane_pins $column] {
     $iterm disconnect
     $iterm connect $tap_net
   }
 
-  set root [odb::dbInst_create $::clock_block $::clock_trunk_master clk_column${column}_root]
-  lassign [clock_free_site [lindex $taps $column] $::clock_spine_y [$::clock_trunk_master getWidth]] \
-    left bottom orient
-  $root setOrient $orient
-  $root setLocation $left $bottom
-  $root setPlacementStatus PLACED
-  [$root findITerm A] connect $tap_net
-  set register_net [odb::dbNet_create $::clock_block clk_column${column}_registers]
-  $register_net setSigType CLOCK
-  [$root findITerm Y] connect $register_net
+  set branch_net [clock_root_buffer clk_branch_$column $tap_x $::clock_spine_y $tap_net]
+  set register_net [clock_root_buffer clk_column${column}_root $tap_x $::clock_spine_y $branch_net]
   if {[dict exists $register_pins $column]} {
     foreach iterm [dict get $register_pins $column] {
       $iterm disconnect
@@ -327,12 +330,35 @@ foreach column {0 1 2 3} {
     column $column root [list clk_column${column}_root A] net [$register_net getName]]
 }
 
+# West end
+# The divider and the west-end registers take one branch of the column 0
+# tap, so that they share its delay with the lanes of column 0. The
+# divider's own delay is set after the tree, ahead of its clk partners by
+# its clock-to-output and the aclk tree.
+set west_x [expr {[llength $west_pins] ? [clock_mean_x $west_pins] : [clock_um [$divider_box xMin]]}]
+set west_net [clock_root_buffer clk_west [lindex $taps 0] $::clock_spine_y \
+  [$::clock_block findNet clk_branch_0_net]]
+set west_register_net [clock_root_buffer clk_west_root $west_x $::clock_spine_y $west_net]
+foreach iterm $west_pins {
+  $iterm disconnect
+  $iterm connect $west_register_net
+}
+dict set ::clock_units registers_west [dict create \
+  column 0 root [list clk_west_root A] net [$west_register_net getName]]
+
+set ::clock_divider [dict create \
+  root [list $divider_name [[$divider_pin getMTerm] getName]] net [$aclk_net getName]]
+$divider_pin disconnect
+$divider_pin connect $west_net
+utl::info FLW 29 [format "Divider register %s and %d west-end registers on the column 0 branch, root at x %.1f um." \
+  $divider_name [llength $west_pins] $west_x]
+
 dict for {unit fields} $::clock_units {
   if {[string match gate_* $unit]} {
     lassign [dict get $fields root] inst_name pin_name
     set iterm [[$::clock_block findInst $inst_name] findITerm $pin_name]
     $iterm disconnect
-    $iterm connect [$::clock_block findNet clk_tap_[dict get $fields column]_net]
+    $iterm connect [$::clock_block findNet clk_branch_[dict get $fields column]_net]
   }
 }
 
@@ -345,16 +371,13 @@ if {[llength [$clock_net getITerms]] != 1} {
 # ----------------------------------------------------------------------------
 
 # Wide M6 at three times the minimum width, with double spacing. The kit
-# forbids an even multiple of the minimum width, and the double width of
-# run top_route_5 drew six M6.W.3 markers (run top_signoff_4). The rule is
-# assigned to the trunk ahead of the global and the detailed route. The
-# global router takes it off a net in a congested region and starts its
-# rip-up rounds again, so the route took 31 minutes and left the rule off
-# seven of the 16 trunk nets in run top_route_4.
+# forbids an even multiple of the minimum width (M6.W.3). The trunk nets
+# are routed alone with this rule ahead of the global route, where the rule
+# can't be taken off for congestion.
 create_ndr -name clock_trunk -width {M6 0.096} -spacing {M6 0.072}
 
 # No buffers other than the trunk's own
-set_dont_touch [get_nets [concat [list [$clock_net getName]] $::clock_trunk_nets]]
+set_dont_touch [get_nets [concat [list [$clock_net getName]] $::clock_trunk_nets $::clock_tap_nets]]
 
 # ----------------------------------------------------------------------------
 # Tree builder
@@ -367,7 +390,7 @@ dict for {unit fields} $::clock_units {
   lappend tree_nets [dict get $fields net]
 }
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] \
-  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(TOP_TRUNK_BUFFER) \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(TOP_ROOT_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr none]

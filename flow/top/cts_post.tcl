@@ -16,23 +16,35 @@ proc clock_arrival {pin_name} {
 # Delay stages
 # ----------------------------------------------------------------------------
 
-# A buffer inserted at the head of a root's chain, next to its source net.
-# The first one drives the wire to the root, and the delay stages after it
-# go in ahead of it, all at the chain's location.
-proc clock_add_stage {index master} {
-  set head [dict get $::clock_heads $index]
-  lassign $head inst_name pin_name
+# A chain is a row of stages at the head of one pin. Each new stage goes in
+# ahead of the chain, one step east of the last, so that the detailed
+# placer spreads a chain along its row instead of stacking it on one site.
+set ::clock_heads     {}
+set ::clock_locations {}
+set ::clock_counts    {}
+
+proc clock_chain {key inst_name pin_name step} {
+  set location [[$::clock_block findInst $inst_name] getLocation]
+  dict set ::clock_heads $key [list $inst_name $pin_name]
+  dict set ::clock_locations $key [list {*}$location [expr {round($step * [$::clock_block getDbUnitsPerMicron])}]]
+  dict set ::clock_counts $key 0
+}
+
+proc clock_add_stage {key master} {
+  lassign [dict get $::clock_heads $key] inst_name pin_name
   set iterm [[$::clock_block findInst $inst_name] findITerm $pin_name]
   set input_net [$iterm getNet]
+  set count [dict get $::clock_counts $key]
 
-  set name  clk_delay_${index}_[dict get $::clock_counts $index]
+  set name  clk_delay_${key}_$count
   set stage [odb::dbInst_create $::clock_block $master $name]
-  $stage setLocation {*}[dict get $::clock_locations $index]
+  lassign [dict get $::clock_locations $key] x y step
+  $stage setLocation [expr {$x + $count * $step}] $y
   $stage setPlacementStatus PLACED
   set output_net [odb::dbNet_create $::clock_block ${name}_net]
   $output_net setSigType CLOCK
 
-  # The trunk nets are dont_touch, so one is opened for the chain to join.
+  # A dont_touch input net is opened for the chain to join.
   set held [$input_net isDoNotTouch]
   $input_net setDoNotTouch 0
   [$stage findITerm A] connect $input_net
@@ -41,8 +53,8 @@ proc clock_add_stage {index master} {
   $iterm connect $output_net
   $input_net setDoNotTouch $held
 
-  dict set ::clock_heads $index [list $name A]
-  dict incr ::clock_counts $index
+  dict set ::clock_heads $key [list $name A]
+  dict incr ::clock_counts $key
 }
 
 # ----------------------------------------------------------------------------
@@ -101,86 +113,111 @@ estimate_parasitics -placement
 # Subtree roots
 # ----------------------------------------------------------------------------
 
-# Every load of a tap net other than the lane clock pins roots a subtree of
-# spine registers, the clock gates and their clones included. Their target
-# is the mean arrival at the column's lane pins plus the lane insertion.
+# Every load of a branch, the clock gates and their clones included, roots a
+# subtree of spine registers, and so does every load of the west branch.
+# Their target is the mean arrival at the column's lane pins plus the lane
+# insertion. The aclk registers take the column 0 target, so the divider
+# is clocked ahead of the west-end registers by its clock-to-output and
+# the aclk tree.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set roots   {}
-set ::clock_heads     {}
-set ::clock_locations {}
-set ::clock_counts    {}
+proc clock_root_sinks {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [clock_registers_below [[$inst findITerm GCLK] getNet]]
+  }
+  if {[[$inst getMaster] isSequential]} {
+    return [clock_registers_below [$::clock_block findNet [dict get $::clock_divider net]]]
+  }
+  clock_registers_below [[$inst findITerm Y] getNet]
+}
+
+set roots {}
 set insertion $::env(LANE_CLOCK_INSERTION)
 foreach column {0 1 2 3} {
-  set tap_net [$::clock_block findNet clk_tap_${column}_net]
-  set tap_location [[$::clock_block findInst clk_tap_$column] getLocation]
-  set lane_pins($column) {}
-  foreach iterm [$tap_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+  set lane_pins($column) [clock_lane_pins [$::clock_block findNet clk_tap_${column}_net]]
+  clock_chain shared_$column clk_branch_$column A 2.0
+
+  set loads {}
+  foreach net_name [list clk_branch_${column}_net {*}[expr {$column == 0 ? "clk_west_net" : ""}]] {
+    foreach iterm [[$::clock_block findNet $net_name] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne "clk_west"} {
+        lappend loads $iterm
+      }
     }
+  }
+  foreach iterm $loads {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      lappend lane_pins($column) [$iterm getName]
-      continue
-    }
-    set index [llength $roots]
-    lappend roots [dict create column $column name [$inst getName] \
-      sinks [clock_registers_below [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]]
-    dict set ::clock_heads $index [list [$inst getName] [[$iterm getMTerm] getName]]
-    dict set ::clock_locations $index $tap_location
-    dict set ::clock_counts $index 0
+    set key  [llength $roots]
+    lappend roots [dict create key $key column $column name [$inst getName] sinks [clock_root_sinks $inst]]
+    clock_chain $key [$inst getName] [[$iterm getMTerm] getName] 1.0
   }
 }
 
-# The divider register joins the column 0 target, so that the aclk
-# registers at the west end arrive with the clk registers there.
-set divider [dict create column 0 name [lindex [dict get $::clock_divider root] 0] \
-  sinks [clock_registers_below [$::clock_block findNet [dict get $::clock_divider net]]]]
-dict set ::clock_heads [llength $roots] [dict get $::clock_divider root]
-dict set ::clock_locations [llength $roots] \
-  [[$::clock_block findInst [lindex [dict get $::clock_divider root] 0]] getLocation]
-dict set ::clock_counts [llength $roots] 0
-lappend roots $divider
-
-# Root drivers
-# The tap nets are light once every root has its driver at the tap, so the
-# lane pin arrival is taken after them.
-set driver_master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
-for {set index 0} {$index < [llength $roots]} {incr index} {
-  clock_add_stage $index $driver_master
-}
-estimate_parasitics -placement
 foreach column {0 1 2 3} {
   set target($column) [expr {[clock_mean [lmap pin $lane_pins($column) {clock_arrival $pin}]] + $insertion}]
+}
+
+proc clock_root_mean {root} {
+  clock_mean [lmap pin [dict get $root sinks] {clock_arrival $pin}]
 }
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
-# A stage is added to every root whose sinks are still more than half a
-# stage early, until none is.
+# Shared stages go in ahead of each branch while every root of the column
+# is still more than half a stage early. Each root then gets stages of its
+# own until its sinks are within half a stage of the target.
 set stage_delay {}
 set last_mean   {}
 for {set round 0} {$round < 60} {incr round} {
   set added 0
-  for {set index 0} {$index < [llength $roots]} {incr index} {
-    set root  [lindex $roots $index]
-    set sinks [dict get $root sinks]
-    if {![llength $sinks]} {
+  foreach column {0 1 2 3} {
+    set needs {}
+    foreach root $roots {
+      if {[dict get $root column] == $column && [llength [dict get $root sinks]]} {
+        lappend needs [list [expr {$target($column) - [clock_root_mean $root]}] [dict get $root key]]
+      }
+    }
+    lassign [lindex [lsort -real -index 0 $needs] 0] need reference
+    if {[dict exists $last_mean $column]} {
+      lassign [dict get $last_mean $column] key mean
+      dict set stage_delay $column [expr {[clock_root_mean [lindex $roots $key]] - $mean}]
+    }
+    set step [expr {[dict exists $stage_delay $column] ? [dict get $stage_delay $column] : 20.0}]
+    if {$need > $step / 2} {
+      dict set last_mean $column [list $reference [clock_root_mean [lindex $roots $reference]]]
+      clock_add_stage shared_$column $::clock_delay_master
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set shared_rounds $round
+
+set stage_delay {}
+set last_mean   {}
+for {set round 0} {$round < 60} {incr round} {
+  set added 0
+  foreach root $roots {
+    set key [dict get $root key]
+    if {![llength [dict get $root sinks]]} {
       continue
     }
-    set mean [clock_mean [lmap pin $sinks {clock_arrival $pin}]]
-    if {[dict exists $last_mean $index]} {
-      dict set stage_delay $index [expr {$mean - [dict get $last_mean $index]}]
-      dict unset last_mean $index
+    set mean [clock_root_mean $root]
+    if {[dict exists $last_mean $key]} {
+      dict set stage_delay $key [expr {$mean - [dict get $last_mean $key]}]
+      dict unset last_mean $key
     }
-    set step [expr {[dict exists $stage_delay $index] ? [dict get $stage_delay $index] : 20.0}]
+    set step [expr {[dict exists $stage_delay $key] ? [dict get $stage_delay $key] : 20.0}]
     if {$target([dict get $root column]) - $mean > $step / 2} {
-      clock_add_stage $index $::clock_delay_master
-      dict set last_mean $index $mean
+      clock_add_stage $key $::clock_delay_master
+      dict set last_mean $key $mean
       incr added
     }
   }
@@ -190,8 +227,9 @@ for {set round 0} {$round < 60} {incr round} {
   estimate_parasitics -placement
 }
 
-set total [expr {[tcl::mathop::+ {*}[dict values $::clock_counts]] - [llength $roots]}]
-utl::info FLW 30 "Added [llength $roots] root drivers and $total delay buffers in $round rounds."
+set shared [lmap column {0 1 2 3} {dict get $::clock_counts shared_$column}]
+set total  [expr {[tcl::mathop::+ {*}[dict values $::clock_counts]] - [tcl::mathop::+ {*}$shared]}]
+utl::info FLW 30 "Added shared stages [join $shared /] in $shared_rounds rounds and $total root stages in $round rounds."
 
 detailed_placement
 estimate_parasitics -placement
@@ -202,20 +240,20 @@ estimate_parasitics -placement
 
 top_clock_table "Clock arrival after the tree, in ps: late at the slow corner, early at the fast corner" \
   $::env(REPORTS_DIR)/4_cts_clock.rpt
+top_trunk_table "Trunk at the slow corner, placement estimate" $::env(REPORTS_DIR)/4_cts_trunk.rpt
 
 set report [open $::env(REPORTS_DIR)/4_cts_roots.rpt w]
 puts $report [format "Targets, in ps: %s" [join [lmap column {0 1 2 3} {format "tap %d %.1f" $column $target($column)}] ", "]]
-puts $report [format "Root drivers: %d, delay buffers: %d" [llength $roots] $total]
+puts $report [format "Shared stages: %s, root stages: %d" [join $shared /] $total]
 puts $report ""
 puts $report [format "%-4s %-56s %6s %6s %9s %9s %9s" tap root sinks stages min mean max]
-for {set index 0} {$index < [llength $roots]} {incr index} {
-  set root [lindex $roots $index]
+foreach root $roots {
   set late [lmap pin [dict get $root sinks] {clock_arrival $pin}]
   if {![llength $late]} {
     continue
   }
   puts $report [format "%-4s %-56s %6d %6d %9.1f %9.1f %9.1f" [dict get $root column] \
-    [dict get $root name] [llength $late] [expr {[dict get $::clock_counts $index] - 1}] \
+    [dict get $root name] [llength $late] [dict get $::clock_counts [dict get $root key]] \
     [tcl::mathfunc::min {*}$late] [clock_mean $late] [tcl::mathfunc::max {*}$late]]
 }
 close $report

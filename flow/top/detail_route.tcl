@@ -9,7 +9,7 @@ if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
 
 set trunk_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^clk_(trunk|tap)_} [$net getName]]} {
+  if {[regexp {^clk_trunk_} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     lappend trunk_nets [$net getName]
   }

@@ -21,12 +21,14 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.25
 
 # Trunk rule
-# Once the tree exists, the trunk takes its wide rule and spacing in
-# the global route as well, so that its tracks are kept free for it.
+# Once the tree exists, the trunk takes its wide rule and spacing in the
+# global route as well. The tap nets keep the default rule. Their wire is
+# the hop of about 6 um to each lane pin, and the global router took the
+# wide rule off all four for congestion even when they were routed alone.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] ne "NULL"} {
   foreach net [$block getNets] {
-    if {[regexp {^clk_(trunk|tap)_} [$net getName]]} {
+    if {[regexp {^clk_trunk_} [$net getName]]} {
       assign_ndr -ndr clock_trunk -net [$net getName]
     }
   }
