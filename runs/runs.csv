@@ -65,3 +65,15 @@ top_route_6,2026-12-25,branch top-enables (4cbc3c8),minv_top,6_final (not taken)
 lane_grt_5,2026-12-25,a4094f9,minv_lane,5_1 global route (stopped in its hold repair),-236.1 before repair; -222.8 after setup repair (estimate),-75.1 (estimate),-419.9 (estimate),0 after 21 extra rounds,not run,not read,239004 after the tree,clocks allowed on M2 to M6 went almost all to M2 and M3; store scan paths miss hold; clocks held to M4 to M6 again; 8 threads
 top_route_7,2026-12-25,4960f80,minv_top,6_final (no GDS),-546.3 (flow),-24.0 (flow),-421.5 (flow),1486 at the global route,6 (4 spacing and 2 shorts at the column 1 tap),not read,not read,trunk rule 0.096 um on the placement of top_route_5; detailed route 67 min; lane views of lane_route_4; 4 threads
 lane_grt_6,2026-12-25,branch lane-round (lane sources of 2e67431),minv_lane,5_1 global route (stopped in its slew repair),-86.5 after the tree (placement parasitics),-13.6 after the tree,-32.7 after the tree,82 after two passes of 30 rounds (126 min),not run,not read,not read,placement of lane_place_17; clocks on M4 to M6; 14955 hold buffers; 8 threads
+lane_signoff_5,2026-12-26,45d7b74,minv_lane,signoff --only ir on the routed lane of lane_route_4,not run,not run,not run,not run,not run,not read,not read,static drop 0.86% VDD and 0.83% VSS against the revised lane share of 1.2%; size 201602 of 440000 cells on the frozen synthesis passes
+lane_tree_4,2026-12-26,45d7b74,minv_lane,4_cts probe (tree and placement of lane_place_17; no repair),not read,not read,-116.1 before and -107.6 after the scan reorder (placement parasitics),not run,not run,not read,not read,links between leaf nets 10960 to 1490; SI links below the 15 ps margin 7183 to 3404; 4 threads
+lane_rtl_1,2026-12-26,45d7b74,minv_lane,signoff --only rtl;equiv on units synthesized alone,not run,not run,not run,not run,not run,not read,1002; 10649; 11655 registers,minv_cmac; minv_regfile and the register file with one unit pass with every register paired; co-simulation equal and fails on a changed gate; lane figure not reproduced
+lane_place_18,2026-12-26,45d7b74,minv_lane,3_place (repaired),-24.5,-0.06,-11.4,GPL reverted to 0.195 after its second timing step,not run,33896 GPL area,not read,fixed outline; no band; 6 threads
+lane_grt_7,2026-12-26,45d7b74,minv_lane,5_1 global route (stopped after 16 rounds),-81.2 after the tree (placement parasitics),-16.5 after the tree,+15.0 after the tree repair,3134 / 722 / 718 gcells after 5 / 10 / 15 rounds,not run,not read,not read,placement of lane_place_18; 10584 hold buffers after the scan reorder; 6 threads
+lane_place_19,2026-12-26,45d7b74 with the density band,minv_lane,3_place (repaired),-50.4,-0.29,-11.3,GPL reverted to 0.165 after its second timing step,not run,34092 GPL area,not read,density band of 40% along the SRAM row's top edge; 6 threads
+lane_grt_8,2026-12-26,45d7b74 with the density band,minv_lane,5_1 global route (stopped in its setup repair),-436.1 before and -198.2 after 1830 repair iterations (estimate),-125.5 before repair (estimate),+10.3 after the tree,0 after 27 extra rounds (42 min; 743 / 73 / 35 after 5 / 10 / 15),not run,not read,not read,placement of lane_place_19; stock tree; 9407 hold buffers; 2.71 m of wire; 6 threads
+lane_place_20,2026-12-26,45d7b74 with the band and GPL_KEEP_OVERFLOW 0,minv_lane,3_3 global placement (stopped),not read,not read,not read,GPL reverted to 0.234 after its second timing step,not run,not read,not read,no kept timing buffers; divergence persists; 4 threads
+lane_place_21,2026-12-26,45d7b74 with -disable_revert_if_diverge,minv_lane,3_3 global placement (failed),not read,not read,not read,GPL-0307 divergence error,not run,not read,not read,revert off; the placer stops on divergence; 4 threads
+lane_place_22,2026-12-26,96d617e with MAX_PLACE_STEP_COEF 1.0,minv_lane,3_3 global placement (stopped),not read,not read,not read,GPL reverted to 0.180 after 6805 iterations,not run,33156 GPL area,not read,smaller step delays the divergence only; 3 threads
+lane_grt_9,2026-12-26,96d617e,minv_lane,5_1 global route (setup repair running at landing),-347.8 before repair (estimate),-99.8 before repair (estimate),+9.7 after the tree,0 after 30 rounds (33 min; 475 / 70 after 5 / 10),not run,not read,not read,placement of lane_place_19 with the hub tree; 6645 hold buffers; lane tree 308-396 ps from the pin at SS; spread 87.3 ps SS and 64.7 ps FF; 2.68 m of wire; 4 threads
+top_clock_1,2026-12-26,45d7b74 with the scripted trunk (landed as d1b3970),minv_top,6_final (no GDS),-493.9 (SS),not read,-12.5 (SS); -122.5 (FF),1199 at the global route,19 on net10135,not read,not read,trunk rule kept on all 11 trunk nets; lane clock pins 572-593 ps at SS; clear_q hold +159.3 ps at FF; hold buffers 14.09%; lane views of lane_route_4; 4 threads
