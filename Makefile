@@ -192,6 +192,7 @@ lane-ci: $(LANE_RESULTS)/3_3_place_gp.odb
 # ============================================================================
 
 -include flow/top/top.mk
+include flow/views.mk
 
 # ============================================================================
 # Targets that sign-off does not judge

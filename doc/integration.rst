@@ -22,28 +22,94 @@ Design Plan.
 2 Hand-off views
 ================
 
-The views below are to be built by ``make views`` into ``build/views/`` from
-the routed databases of both levels. Neither level is routed yet, so the
-target does not exist and no view has been delivered. The constraints are kept in the repository.
+The views of both levels are built by ``make views`` into ``build/views/``
+from the final databases (``6_final``) of the lane and the top. None of them
+is kept in the repository. The target reads the databases as they stand and
+never starts a stage of either flow, and ``VIEWS_LANE_WORK`` and
+``VIEWS_TOP_WORK`` name the work folders of another run. The views are
+listed below.
 
-==============  =====================================  ===================================
-View            File                                   Content
-==============  =====================================  ===================================
-GDS             ``minv_top.gds``                       top with the lanes merged
-LEF             ``minv_top.lef``                       size, pins and obstructions
-Liberty, SS     ``minv_top_ss.lib``                    SS, 0.63 V, 100 C
-Liberty, FF     ``minv_top_ff.lib``                    FF, 0.77 V, 0 C
-Netlist         ``minv_top.v``, ``minv_lane.v``        after scan stitching and repair
-SPEF            ``minv_top.spef``, ``minv_lane.spef``  extracted from the routed databases
-SDC, ``func``   ``constraints/minv_top.func.sdc``      functional mode
-SDC, ``shift``  ``constraints/minv_top.shift.sdc``     scan shift
-==============  =====================================  ===================================
+=======  =====  ===========  =================================================  ======================================================
+View     Level  Corners      File in ``build/views/``                           Built by
+=======  =====  ===========  =================================================  ======================================================
+GDS      lane   all          ``minv_lane.gds``                                  copy of the lane flow's GDS
+GDS      top    all          ``minv_top.gds``                                   copy of the top flow's GDS, eight lanes merged
+LEF      lane   all          ``minv_lane.lef``                                  ``write_abstract_lef`` in ``flow/lane/abstract.tcl``
+LEF      top    all          ``minv_top.lef``                                   ``write_abstract_lef`` in ``flow/top/abstract.tcl``
+Liberty  lane   SS, FF, TT   ``minv_lane_ss.lib``, ``_ff.lib``, ``_tt.lib``     ``write_timing_model`` in ``flow/lane/abstract.tcl``
+Liberty  top    SS, FF, TT   ``minv_top_ss.lib``, ``_ff.lib``, ``_tt.lib``      ``write_timing_model`` in ``flow/top/abstract.tcl``
+Netlist  lane   all          ``minv_lane.v``                                    ``write_verilog`` in ``flow/common/final_netlist.tcl``
+Netlist  top    all          ``minv_top.v``                                     ``write_verilog`` in ``flow/common/final_netlist.tcl``
+SPEF     lane   SS, FF, TT   ``minv_lane_ss.spef``, ``_ff.spef``, ``_tt.spef``  copy of the lane flow's extraction
+SPEF     top    SS, FF, TT   ``minv_top_ss.spef``, ``_ff.spef``, ``_tt.spef``   copy of the top flow's extraction
+SDC      lane   func, shift  ``minv_lane.func.sdc``, ``minv_lane.shift.sdc``    sign-off SDC, project files written in
+SDC      top    func, shift  ``minv_top.func.sdc``, ``minv_top.shift.sdc``      sign-off SDC, project files written in
+=======  =====  ===========  =================================================  ======================================================
 
-The kit has no layout for ``fakeram_256x128``, so the GDS references the
-macro by name and holds nothing inside it. The SRAM has a typical timing
-view only, which is derated by 10% at both corners, so every timing figure
-that passes through it is an estimate. Each Liberty view is written in a
-session with its own corner alone.
+The corners are those of the kit's libraries: SS at 0.63 V and 100 C, FF at
+0.77 V and 0 C, and TT at 0.70 V and 25 C. Each Liberty view is written in
+an OpenROAD session with its own corner alone, from the final database with
+propagated clocks and its extracted parasitics. The constraints are the
+level's functional SDC without the port driving cell, which
+``write_timing_model`` would otherwise count into every arc. The top's views
+time each lane through the lane's Liberty view of the same corner and hold
+``scan_en`` at 0, as functional sign-off does.
+
+The kit's extraction has one rule set for every corner, so the three SPEF
+files of a level hold the same extraction of the final database. The
+netlists leave out taps, fillers and decaps, which have no timing view, as
+the flow's own final netlist does. The SDC views are the sign-off
+constraints of each mode with the project files that they source (the
+lane's flow constraints and the derates) written in. They still source
+``/opt/signoff/sdc.tcl`` of the sign-off installation, whose
+``at_mean_arrival`` counts the port budgets from the level's mean clock
+arrival.
+
+The kit has no layout for ``fakeram_256x128``, so both GDS views reference
+the macro by name and hold nothing inside it. The SRAM has a typical timing
+view only, which is derated by 10% at every corner, so every timing figure
+that rests on it is an estimate. This includes the arcs of the lane's
+Liberty views and of the top's, which contain the lanes.
+
+2.1 Limits of the top's Liberty views
+-------------------------------------
+
+The top's Liberty views carry no arcs on the AXI4-Lite ports and ``irq``.
+``write_timing_model`` makes arcs only to clocks that are defined on a port,
+and ``aclk`` is generated inside the block (section 4). Until the views
+carry that interface, it can be timed from the netlist, SPEF and SDC views.
+
+The clock tree arcs of ``clk`` in the top's views are not consistent at SS
+and TT, where the minimum exceeds the maximum. The rising edge reads
+796.7 ps against 598.4 ps at SS and 583.4 ps against 533.6 ps at TT. With
+the same libraries, constraints and parasitics, OpenSTA reports a latency of
+537.6 to 1,222.0 ps at SS from ``clk`` to the top's registers and lane pins
+for a rising edge. Neither arc should therefore be taken as the block's
+insertion, which the clock table gives.
+
+2.2 View check
+--------------
+
+``make views-check`` reads every view once against its final database. It
+prints PASS or FAIL for each item below and ends with exit status 1 on any
+failure or on a file that it cannot read.
+
+======  ============================  ==========================================================================
+Item    Views                         Requirement
+======  ============================  ==========================================================================
+pins    LEF, Liberty, netlist, SPEF   names, directions and count of the database's ports, supply pins only in LEF
+size    LEF, GDS                      LEF ``SIZE`` and the box of the single GDS top cell equal to the die
+lanes   top GDS                       as many ``minv_lane`` cells of the lane's die as the database places
+arcs    Liberty                       ``clk`` a clock with both clock tree arcs, setup and hold to ``clk`` on one
+                                      input and a clock-to-output arc on one output of each interface
+clock   Liberty                       minimum clock tree arc of ``clk`` not above the maximum
+corner  Liberty                       nominal voltage of the view's corner
+ports   SDC                           every ``get_ports`` pattern matches a port, no project file sourced
+======  ============================  ==========================================================================
+
+``make views-check-case`` runs the check with a copy of the lane's LEF view
+that lacks the pin ``gram_valid`` and is 200 um high, and it must fail on
+both items of the lane's LEF.
 
 3 Pins
 ======
