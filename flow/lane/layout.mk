@@ -37,6 +37,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/grt_pre.tcl
 # own violation count and sign-off's routing check judge the result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Long nets are assigned to the layers of lowest resistance. Assigned by
+# congestion alone, repeater nets of 300 um between the register file and
+# the units ran on M2 and M3 at about 40 ohm/um, 400 ps a net, and setup
+# read -631.3 ps at the route's estimate against -93.9 ps with the
+# resistance taken into account, on the same tree (run lane_grt_10).
+export ENABLE_RESISTANCE_AWARE = 1
+
 # Slew, setup and hold are repaired again at the global route's estimate,
 # because the route lengthens the repeater nets that pass the SRAM row 2 to
 # 5 times over their placement estimate (run lane_signoff_2).
