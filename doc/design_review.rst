@@ -162,7 +162,10 @@ cover. Bench runs are named by their ``+test`` value.
      - clock table (flat insertion and spread per instance at SS and FF);
        the routed top of run top_route_3 reaches the lane pins at 749 to
        885 ps at SS, the trunk detoured by the spine's congestion, and the
-       lane's own tree takes about 400 ps (runs lane_cts_2, lane_tree_3)
+       lane's own tree takes about 400 ps (runs lane_cts_2, lane_tree_3);
+       with the trunk routed alone at its width, the lane pins are reached
+       at 572 to 593 ps (run top_clock_1), and the lane's hub tree takes
+       308 to 396 ps (run lane_grt_9)
      - open
    * - 11
      - The 828 SRAM inputs of a lane, each needing about 50 ps of hold,
@@ -175,7 +178,10 @@ cover. Bench runs are named by their ``+test`` value.
      - hold-buffer area script at both levels: 2.69% of the lane's cell
        area after its first tree (run lane_cts_1); 15,128 hold buffers
        after the lane's third tree (run lane_cts_3) and 3,105 at the top
-       (run top_route_3), area figures of the routed levels still to come
+       (run top_route_3); 2.66% of the routed lane (run lane_route_4); with
+       the scan chains reordered by tree leaf and the hub tree, 6,645 hold
+       buffers in the frozen lane (run lane_grt_9); 14.09% at the top (run
+       top_clock_1)
      - open
    * - 12
      - 48 SRAMs at 3 mW and the clocks of about 46,000 flops over
@@ -185,7 +191,10 @@ cover. Bench runs are named by their ``+test`` value.
      - medium
      - The limit is split 2.6% top and 0.4% lane, and several feed points
        stand under each bump pad.
-     - ``signoff`` ir at both levels and the summed-drop script
+     - ``signoff`` ir at both levels and the summed-drop script: 0.86% in
+       the lane against its revised share of 1.2% (run lane_signoff_5),
+       1.20% at the top (run top_signoff_3), 2.03% summed; the final
+       databases are still to come
      - open
    * - 13
      - With "read by the sequencer" as the only condition for accepting a
