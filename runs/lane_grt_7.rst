@@ -78,7 +78,7 @@ Rounds       lane_grt_6  lane_grt_7  lane_grt_8  lane_grt_9
 ===========  ==========  ==========  ==========  ==========
 5            981         3,134       743         475
 10           363         722         73          70
-15           242         718         35          see below
+15           242         718         35          60
 End          82          stopped     0           0
 ===========  ==========  ==========  ==========  ==========
 
@@ -117,6 +117,13 @@ After 1,830 iterations of setup repair it read -198.2 ps, and it was
 stopped there. The worst endpoints are operand registers of the register
 file's read ports, results of the multiply-accumulate units and SRAM
 write data, all on paths between units.
+
+Run lane_grt_9, with the hub tree on the same placement, read -347.8 ps
+after its slew repair and -143.7 ps after 2,393 rounds of setup repair,
+with 3,185 endpoints failing (TNS -67.4 ns). Its hold repair then added
+1,155 buffers and met hold to the 15 ps margin. The stage took 2 hours 14
+minutes at a peak of 7.8 GB. Run lane_grt_10 found the cause of the gap
+between the placed and the routed estimate.
 
 5 Open
 ======

@@ -75,7 +75,7 @@ lane_grt_8,2026-12-26,45d7b74 with the density band,minv_lane,5_1 global route (
 lane_place_20,2026-12-26,45d7b74 with the band and GPL_KEEP_OVERFLOW 0,minv_lane,3_3 global placement (stopped),not read,not read,not read,GPL reverted to 0.234 after its second timing step,not run,not read,not read,no kept timing buffers; divergence persists; 4 threads
 lane_place_21,2026-12-26,45d7b74 with -disable_revert_if_diverge,minv_lane,3_3 global placement (failed),not read,not read,not read,GPL-0307 divergence error,not run,not read,not read,revert off; the placer stops on divergence; 4 threads
 lane_place_22,2026-12-26,96d617e with MAX_PLACE_STEP_COEF 1.0,minv_lane,3_3 global placement (stopped),not read,not read,not read,GPL reverted to 0.180 after 6805 iterations,not run,33156 GPL area,not read,smaller step delays the divergence only; 3 threads
-lane_grt_9,2026-12-26,96d617e,minv_lane,5_1 global route (setup repair running at landing),-347.8 before repair (estimate),-99.8 before repair (estimate),+9.7 after the tree,0 after 30 rounds (33 min; 475 / 70 after 5 / 10),not run,not read,not read,placement of lane_place_19 with the hub tree; 6645 hold buffers; lane tree 308-396 ps from the pin at SS; spread 87.3 ps SS and 64.7 ps FF; 2.68 m of wire; 4 threads
+lane_grt_9,2026-12-26,96d617e,minv_lane,5_1 global route with repair,-347.8 before and -143.7 after setup repair (estimate),-67.4 after repair (estimate),+15.0 after its hold repair (1155 buffers),0 after 30 rounds (33 min; 475 / 70 after 5 / 10),not run,not read,not read,placement of lane_place_19 with the hub tree; 6645 hold buffers; lane tree 308-396 ps from the pin at SS; spread 87.3 ps SS and 64.7 ps FF; 2.68 m of wire; 4 threads
 top_clock_1,2026-12-26,45d7b74 with the scripted trunk (landed as d1b3970),minv_top,6_final (no GDS),-493.9 (SS),not read,-12.5 (SS); -122.5 (FF),1199 at the global route,19 on net10135,not read,not read,trunk rule kept on all 11 trunk nets; lane clock pins 572-593 ps at SS; clear_q hold +159.3 ps at FF; hold buffers 14.09%; lane views of lane_route_4; 4 threads
 views_1,2026-12-26,8cef8c0 with the views target,both,make views and views-check on lane_route_4 and top_route_5,not run,not run,not run,not run,not run,not read,not read,all views built in 8 min 17 s (4.3 GB); check 38 pass and 5 fail on the top's Liberty (no arcs on AXI ports and irq; clk tree arcs min above max at SS and TT); damaged LEF case fails as it must; 4 threads
 lane_grt_10,2026-12-26,c446819 (probe on the tree of lane_grt_9),minv_lane,5_1 global route without repair (probe),-631.3 plain; -93.9 resistance-aware (estimate),-422.4 plain; -39.6 resistance-aware,not read,not printed,not run,not read,not read,repeater nets of about 300 um on M2 and M3 take about 400 ps each in the plain route; resistance-aware layer assignment adopted; 4 threads each

@@ -150,12 +150,88 @@ lane at eight places:
 The route has 670 mm of wire (M4 210, M2 206, M6 113, M3 93, M5 42, M7
 5 mm).
 
-4 Open
+4 Route repair
+==============
+
+The 19 markers come from the global route, which guided ``net10135``
+across lane 2 on M3, in one column at x = 691.4 um from y = 3.4 to
+212.0 um. The lane blocks M1 to M6, so the detailed route lifted the net
+to M7 but stepped between M7 tracks over M6 at eight of the lane's supply
+straps. The net runs from the repeater ``place10136`` in the spine to the
+repeater ``place4196``, which drives the port ``wreq_ready`` on the south
+edge at x = 680.4 um. Any driver of that port has to cross lane 2, so the
+placement is not the cause and no cell was moved.
+
+A repair stage (``flow/top/route_repair.tcl``, target
+``top-route-repair``) now runs between the detailed route and the fill
+cells. The detailed route is kept as ``5_2_drt.odb``, and the repaired
+database ``5_2_repair.odb`` is copied to ``5_2_route.odb`` ahead of the
+fill cells. The stage takes the nets named in the detailed route's marker
+report, less the supplies, and every net with wire below M7 over a lane.
+For each of them it lifts the guides below M7 over a lane to M7, adds via
+guides in the end gcells, removes the wire and runs the detailed route
+with every other wire as its starting point. The flow stops on any marker
+left, on any wire below M7 over a lane, and on any change to the wires or
+the rule of the 15 trunk and tap nets. The stage's log reads as follows.
+
+.. code-block:: text
+
+    [INFO FLW-0053] Rerouting net10135: 32 wire points below M7 over a lane.
+    [INFO FLW-0054] Detailed route markers before the repair: 19, on 1 nets.
+    [INFO FLW-0056] net10135: wire removed, 115 guides, 1 lifted to M7.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0058] Detailed route markers after the repair: 0.
+    [INFO FLW-0059] Nets below M7 over a lane: 0. Trunk nets changed: 0 of 15.
+
+The net now climbs to M7 at y = 3.47 um, below the lane, runs on M7 at
+x = 691.664 um and comes down at y = 211.34 um, above it. The decoded wires
+of all 16,289 nets were compared before and after the stage, and only
+``net10135`` changed. The figures of the two routes are listed below.
+
+==========================  ==================  ==================
+Item                        Detailed route      Route repair
+==========================  ==================  ==================
+Markers                     19                  0
+Rounds                      12                  2
+Wire length                 669,800 um          669,799 um
+M7 wire                     5,487 um            5,488 um
+Time, peak memory           29 min, 10.4 GB     14 min, 4.2 GB
+==========================  ==================  ==================
+
+A first version of the stage removed the wire and reconnected the driver
+between ``global_route -start_incremental`` and ``-end_incremental``. The
+global router rerouted no net (GRT-0009, rerouting 0 nets), because the
+old guides still covered every pin, and the detailed route ended with the
+same 19 markers after 12 rounds.
+
+The stage ran on the detailed route of this run (its ``5_2_route.odb``,
+kept as ``5_2_drt.odb``), through ``make top-route-repair``,
+``make top-final`` and ``make top-gds``. Each was called with
+``-o`` on ``5_2_drt.odb``, and the last also on the lane's GDS, because
+the content stamps of the tree and route stages no longer match
+``config.mk``, ``cts.tcl`` and ``fastroute.tcl`` as they stand, and make
+would otherwise have rebuilt the top from its tree. The tree and the
+global and detailed routes were not rerun with the present files. The
+final stage took 4 minutes and the GDS, with the routed lane's GDS merged,
+47 seconds (446 MB). ``make top-clock-report`` was not rerun, so the
+figures of section 3 are those of the database before the repair.
+
+5 DRC
+=====
+
+No DRC result exists. The run of ``signoff run signoff/minv_top.toml
+--only drc`` with the lane views of run lane_route_4 was stopped after
+5.5 minutes, when its own process had reached 14.9 GB, above the run's
+memory limit of 12 GB. It had written the layout export and the
+routing shapes, and no deck had started. The DRC of the merged GDS has to
+be run where more memory is available.
+
+6 Open
 ======
 
-* The 19 violations of ``net10135`` need a repair of the route, and the
-  database has no GDS, DRC or sign-off yet. The top of record stays that of
-  run top_route_5.
+* The route is clean in the router's check, but the GDS has no DRC, LVS or
+  sign-off result yet. The top of record stays that of run top_route_5.
 * The trunk's delay depends on an extraction that models its width. The
   scaled case above is an estimate.
 * Setup at SS got worse, at the enables of the dispatcher's cloned clock
@@ -167,6 +243,6 @@ The route has 670 mm of wire (M4 210, M2 206, M6 113, M3 93, M5 42, M7
 * The subtree targets still use the lane insertion of 440 ps, while the
   routed lane's view gives 355 to 703 ps.
 * Port-register skew, flat insertion and the flat clock table were not run.
-* The plan gives the trunk SLVT repeaters in section 8.2 and LVT clock
+* The plan gave the trunk SLVT repeaters in section 8.2 and LVT clock
   buffers in section 8.4. This run used SLVT on the trunk and LVT below the
-  taps.
+  taps, and section 8.4 now says so.

@@ -119,9 +119,11 @@ TOP_CTS_INPUTS   = flow/top/config.mk flow/top/cts.tcl flow/top/cts_post.tcl flo
 TOP_ROUTE_INPUTS = flow/top/config.mk flow/top/fastroute.tcl flow/top/route_global.tcl \
                    flow/top/detail_route.tcl
 TOP_FINAL_INPUTS = flow/top/config.mk flow/top/final_report.tcl flow/top/final_timing.tcl flow/top/slack.tcl
+TOP_REPAIR_INPUTS = flow/top/config.mk flow/top/route_repair.tcl
 
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stamp,repair,$(TOP_REPAIR_INPUTS)))
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 # ORFS's tree step reads 3_place.odb, so the placement repaired for timing
@@ -133,8 +135,19 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_WORK)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/route.sha
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(CURDIR)/flow/top/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS_TREE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The detailed route is kept as 5_2_drt.odb. The repair reroutes the nets
+# that it left with markers or below M7 over a lane, and its database takes
+# the place of 5_2_route.odb ahead of the fill cells.
+$(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS_TREE) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $@
+
+$(TOP_RESULTS)/5_2_repair.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_WORK)/repair.sha
+	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(CURDIR)/flow/top/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_repair.odb
+	cp $< $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS_TREE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/final.sha
 	$(TOP_ORFS_TREE) do-finish
@@ -142,8 +155,9 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/final.sha
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds
 	$(TOP_ORFS_TREE) do-gds
 
-.PHONY: top-cts top-route top-final top-gds top-clock-report
+.PHONY: top-cts top-route-repair top-route top-final top-gds top-clock-report
 top-cts:   $(TOP_RESULTS)/4_cts.odb
+top-route-repair: $(TOP_RESULTS)/5_2_repair.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds:   $(TOP_RESULTS)/6_final.gds

@@ -1,0 +1,224 @@
+# ============================================================================
+# route_repair.tcl -- reroute of the nets the detailed route left dirty
+# ============================================================================
+
+utl::set_metrics_stage "routerepair__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_drt.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Lane crossings
+# ----------------------------------------------------------------------------
+
+# Top signals may cross a lane on M7 only. The lane boxes are taken 1 um in
+# from the lane edge, so that the wires to the lane pins stay outside.
+set crossing_level [[$tech findLayer M7] getRoutingLevel]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "minv_lane"} {
+    set box [$inst getBBox]
+    lappend lanes [list [expr {[$box xMin] + $dbu}] [expr {[$box yMin] + $dbu}] \
+      [expr {[$box xMax] - $dbu}] [expr {[$box yMax] - $dbu}]]
+  }
+}
+
+proc over_lane {x1 y1 x2 y2} {
+  foreach lane $::lanes {
+    lassign $lane left bottom right top
+    if {max($x1, $x2) > $left && min($x1, $x2) < $right
+        && max($y1, $y2) > $bottom && min($y1, $y2) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Points, segments and vias of a net's wire below M7 that lie over a lane
+proc low_crossings {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set count 0
+  set level 0
+  set last  {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT} {
+      set level [[$decoder getLayer] getRoutingLevel]
+      set last  {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {![llength $last]} {
+        set last $point
+      }
+      if {$level < $::crossing_level && [over_lane {*}$last {*}$point]} {
+        incr count
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set level [[$decoder getLayer] getRoutingLevel]
+    }
+  }
+  return $count
+}
+
+# Decoded wire of a net, to hold the trunk to its routed state
+proc wire_text {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set text {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend text [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend text [[$decoder getTechVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+      lappend text [[$decoder getLayer] getName]
+    } else {
+      lappend text $op
+    }
+  }
+  return $text
+}
+
+# ----------------------------------------------------------------------------
+# Nets to repair
+# ----------------------------------------------------------------------------
+
+# The nets named in the detailed route's markers, less the supplies, and
+# every net with wire below M7 over a lane
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  utl::error FLW 50 "The detailed route's marker report $drc_report is missing."
+}
+set stream [open $drc_report]
+set text [read $stream]
+close $stream
+set markers_before [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+
+set repair_nets {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net eq "NULL"} {
+    utl::error FLW 51 "Marker net $name is not in the database."
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[lsearch -exact $repair_nets $net] < 0} {
+    lappend repair_nets $net
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [low_crossings $net] && [lsearch -exact $repair_nets $net] < 0} {
+    lappend repair_nets $net
+  }
+}
+
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^clk_(trunk|tap)_} [$net getName]]} {
+    lappend trunk_nets $net
+    dict set trunk_wires [$net getName] [wire_text $net]
+    dict set trunk_rules [$net getName] [$net getNonDefaultRule]
+  }
+}
+foreach net $repair_nets {
+  if {[lsearch -exact $trunk_nets $net] >= 0} {
+    utl::error FLW 52 "Trunk net [$net getName] has markers. The repair leaves the trunk alone."
+  }
+  utl::info FLW 53 "Rerouting [$net getName]: [low_crossings $net] wire points below M7 over a lane."
+}
+utl::info FLW 54 "Detailed route markers before the repair: $markers_before, on [llength $repair_nets] nets."
+
+# ----------------------------------------------------------------------------
+# Guides
+# ----------------------------------------------------------------------------
+
+# The global route sent these nets across a lane on M3 or M5, which the
+# lane blocks, and the detailed route left M6 jogs and V6 cuts inside the
+# lane. An incremental global route keeps every net whose guides still
+# cover its pins (GRT-0009, rerouting 0 nets), so the crossing guides are
+# lifted to M7 here, with via guides down to the old layer in the gcell at
+# each end.
+set top_layer [$tech findLayer M7]
+foreach net $repair_nets {
+  set lifted 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set box   [$guide getBox]
+    if {[$layer getRoutingLevel] >= $crossing_level
+        || ![over_lane [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      continue
+    }
+    if {[$layer getDirection] ne "VERTICAL"} {
+      utl::error FLW 55 "[$net getName] has a [$layer getName] guide across a lane, which M7 cannot take."
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+    set gcell [expr {$right - $left}]
+    odb::dbGuide_destroy $guide
+    odb::dbGuide_create $net $top_layer $top_layer [odb::new_Rect $left $bottom $right $top] 0
+    foreach end [list $bottom [expr {$top - $gcell}]] {
+      for {set level [$layer getRoutingLevel]} {$level < $crossing_level} {incr level} {
+        odb::dbGuide_create $net [$tech findRoutingLayer $level] \
+          [$tech findRoutingLayer [expr {$level + 1}]] \
+          [odb::new_Rect $left $end $right [expr {$end + $gcell}]] 0
+      }
+    }
+    incr lifted
+  }
+  odb::dbWire_destroy [$net getWire]
+  utl::info FLW 56 "[$net getName]: wire removed, [llength [$net getGuides]] guides, $lifted lifted to M7."
+}
+
+# ----------------------------------------------------------------------------
+# Detailed reroute
+# ----------------------------------------------------------------------------
+
+# Nets that kept their wires are taken as routed, so the first rounds
+# route only the nets above. The trunk is not held by the router and is
+# compared with its routed state below.
+detailed_route \
+  -output_drc $::env(REPORTS_DIR)/5_2_repair_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1
+set markers_after [detailed_route_num_drvs]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set crossings {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [low_crossings $net]} {
+    lappend crossings [$net getName]
+  }
+}
+set moved {}
+foreach net $trunk_nets {
+  if {[wire_text $net] ne [dict get $trunk_wires [$net getName]]
+      || [$net getNonDefaultRule] ne [dict get $trunk_rules [$net getName]]} {
+    lappend moved [$net getName]
+  }
+}
+if {![design_is_routed]} {
+  utl::error FLW 57 "Design has unrouted nets after the repair."
+}
+utl::info FLW 58 "Detailed route markers after the repair: $markers_after."
+utl::info FLW 59 "Nets below M7 over a lane: [llength $crossings]. Trunk nets changed: [llength $moved] of [llength $trunk_nets]."
+if {$markers_after || [llength $crossings] || [llength $moved]} {
+  utl::error FLW 60 "Route repair failed: $markers_after markers, lane crossings on {$crossings}, trunk changed on {$moved}."
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_repair.odb
