@@ -227,7 +227,20 @@ memory limit of 12 GB. It had written the layout export and the
 routing shapes, and no deck had started. The DRC of the merged GDS has to
 be run where more memory is available.
 
-6 Open
+6 Floorplan check
+=================
+
+``scripts/check_floorplan.tcl`` was run on the placed top of this run and
+on that of run top_route_5, with the placed lane of run lane_grt_9. Every
+item passed on both but one: "lane chains at the top ports" found all 64
+lane scan pins unjoined. The top's RTL has put two scan registers at each
+end of every lane chain since the chains were first stitched from the west
+pins, while the script followed a lane scan pin through one register only.
+The script now follows up to two. It then passes on both databases, and on
+a copy of the top with the scan inputs of lane 0's chains 0 and 1 swapped
+it fails with 2 pins unjoined, as it must.
+
+7 Open
 ======
 
 * The route is clean in the router's check, but the GDS has no DRC, LVS or

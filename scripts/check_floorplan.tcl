@@ -175,7 +175,8 @@ proc scan_next {net out_name} {
 }
 
 # The port that a net reaches in the given direction, through buffers and
-# inverters and through at most one plain register (a scan stage).
+# inverters and through at most two plain registers, the scan stages that the
+# top puts at each end of a lane chain.
 proc port_through_stage {net direction} {
   set registers 0
   for {set step 0} {$step < 24 && $net ne "NULL"} {incr step} {
@@ -194,7 +195,7 @@ proc port_through_stage {net direction} {
         if {$direction eq "out" && [$iterm isInputSignal]} {
           set next [[$inst findITerm Y] getNet]
         }
-      } elseif {[regexp {^DFFHQN} $master] && $registers == 0} {
+      } elseif {[regexp {^DFFHQN} $master] && $registers < 2} {
         if {$direction eq "in" && $pin eq "QN"} {
           set next [[$inst findITerm D] getNet]
           incr registers
@@ -705,7 +706,7 @@ run_check "top scan chains" {
     }
   }
   check "lane chains at the top ports" [expr {$wrong == 0}] \
-    "$wrong lane scan pins not joined to their own scan port through buffers and one stage"
+    "$wrong lane scan pins not joined to their own scan port through buffers and two stages"
 }
 
 }
