@@ -82,6 +82,9 @@ Rounds       lane_grt_6  lane_grt_7  lane_grt_8  lane_grt_9
 End          82          stopped     0           0
 ===========  ==========  ==========  ==========  ==========
 
+The placed picture ``runs/minv_lane_place.png`` now shows the placement of
+run lane_place_19, with the band lighter above the SRAM row.
+
 Run lane_grt_8 ended with no overflow after 27 extra rounds in 42 minutes
 (2.71 m of wire), and run lane_grt_9 in 33 minutes (2.68 m). Run
 lane_grt_7, without the band, was stopped after 16 rounds.
