@@ -145,15 +145,14 @@ export TNS_END_PERCENT      = 100
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 
-# SLVT repeaters on the triple-width M6 trunk. With the BUFx16f's drive of
-# about 0.3 kohm, the delay per um of the repeated wire is nearly flat from
-# 180 to 300 um between repeaters, so the root run takes three pieces of
-# 246 um and the other runs pieces of 183 um. The flow's extraction gives
-# the wide wire the single-width resistance (12.5 ohm/um) and reads
-# 0.42 ps/um at SS; at a third of that resistance the trunk reads 0.24 ps/um
-# (run top_clock_1). The branch, west-end and subtree roots are LVT.
+# SLVT repeaters on the triple-width M6 trunk, spaced for the extraction's
+# RC of single-width M6 (12.5 ohm/um, 0.136 fF/um). With the BUFx16f's drive
+# of 0.27 kohm, input of 2.3 fF and intrinsic delay t0 of 15 to 20 ps at SS,
+# sqrt((t0 + R Cin) / (0.38 r c)) gives 155 to 180 um, and a repeated wire
+# timed in STA is flat within 1% from 148 to 185 um. The branch, west-end and
+# subtree roots are LVT.
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
-export TOP_TRUNK_SPACING      = 250
+export TOP_TRUNK_SPACING      = 185
 export TOP_ROOT_BUFFER        = BUFx16f_ASAP7_75t_L
 
 # Column 0 registers west of this x (um) form the west-end group, which
