@@ -164,7 +164,8 @@ cover. Bench runs are named by their ``+test`` value.
        885 ps at SS, the trunk detoured by the spine's congestion, and the
        lane's own tree takes about 400 ps (runs lane_cts_2, lane_tree_3);
        with the trunk routed alone at its width, the lane pins are reached
-       at 572 to 593 ps (run top_clock_1), and the lane's hub tree takes
+       at 572 to 593 ps and then 554 to 573 ps (runs top_clock_1 and
+       top_clock_2), and the lane's hub tree takes
        308 to 396 ps (run lane_grt_9)
      - open
    * - 11

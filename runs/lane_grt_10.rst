@@ -55,7 +55,21 @@ miss is clock skew between the operand copy and the product register.
 The lane's route now assigns layers with the resistances
 (``ENABLE_RESISTANCE_AWARE`` in ``flow/lane/layout.mk``).
 
-3 Not checked
+3 In the flow
+=============
+
+Run lane_grt_11 took the tree database of run lane_grt_9 through the
+flow's global route stage with the resistance-aware setting. The route
+ended with no overflow after 30 rounds in 43 minutes, with 2.61 m of wire
+against 2.68 m. After its slew repair setup read -93.9 ps with 1,768
+failing endpoints, against -347.8 ps and 4,645 in run lane_grt_9. The
+setup repair then brought it to -54.4 ps (TNS -31.3 ns) after 3,140
+rounds, where it had levelled off on the multiply-accumulate units'
+products and sums, and the run was stopped there to land this work, so no
+database of the stage was written. The remaining miss is deep logic in
+the units together with the tree's spread of about 87 ps.
+
+4 Not checked
 =============
 
 The probe's report of wire length by layer on the worst paths failed on a
