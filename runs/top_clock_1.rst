@@ -224,8 +224,10 @@ No DRC result exists. The run of ``signoff run signoff/minv_top.toml
 --only drc`` with the lane views of run lane_route_4 was stopped after
 5.5 minutes, when its own process had reached 14.9 GB, above the run's
 memory limit of 12 GB. It had written the layout export and the
-routing shapes, and no deck had started. The DRC of the merged GDS has to
-be run where more memory is available.
+routing shapes, and no deck had started. It was started again with more
+memory free on the GDS after the route repair. It had cut the die into its
+check windows and was still running its deck after 95 minutes, when it was
+stopped to land this work, so no DRC result of this run exists.
 
 6 Floorplan check
 =================
