@@ -10,16 +10,266 @@ Iliamna-MINV Integration Notes
 1 Block
 =======
 
-Iliamna-MINV (``minv_top``) is a hard block of 1,452 x 425 um in ASAP7 that
-stands between the channel estimator on its north edge and the spatial
-equalizer on its south edge. It contains eight hardened lanes (``minv_lane``)
-and 48 ``fakeram_256x128`` SRAMs. The core runs at 1.2 GHz on ``clk`` and
-the AXI4-Lite slave at 600 MHz on ``aclk``, which the block divides from
+Iliamna-MINV (``minv_top``) is a hard block in ASAP7 that stands between the
+channel estimator on its north edge and the spatial equalizer on its south
+edge. It contains eight hardened lanes (``minv_lane``) and, inside them, 48
+``fakeram_256x128`` SRAMs. The core runs at 1.2 GHz on ``clk`` and the
+AXI4-Lite slave at 600 MHz on ``aclk``, which the block divides from
 ``clk``. The ports and registers are given in the Iliamna-MINV Interface
-Specification, and the floorplan, clocking and budgets in the Iliamna-MINV
-Design Plan.
+Specification, and the floorplan, clocking and budgets are derived in the
+Iliamna-MINV Design Plan.
 
-2 Hand-off views
+The physical data of the block are listed below. The outlines are fixed
+settings of the flow, and the placements are those of the databases of
+record, the top of run top_route_5 and the lane of run lane_route_4.
+
+====================  ===============================================================
+Item                  Value
+====================  ===============================================================
+Die                   1,477.872 x 432.810 um, 639,638 um2
+Core                  (0.216, 0.270) to (1,477.656, 432.540) um
+Lanes                 eight of 355.968 x 206.280 um, four columns and two rows
+SRAMs                 six ``fakeram_256x128`` in each lane, none in the top's own area
+Routing layers        top M1 to M7, lanes M1 to M6
+Signal pins           M4 on the west edge, M5 on the north and south edges
+Supply pins           ``VDD`` and ``VSS`` on M9
+====================  ===============================================================
+
+The lanes stand in four columns on either side of a 12 um horizontal spine,
+the lower row placed R0 and the upper row MX, so that every lane's pins face
+the spine. Lane L stands in column L div 2, in the lower row for even L.
+The lane origins (lower-left corners) are listed below.
+
+======  ===========  ==========================  ==============================
+Column  x (um)       Lower row, y = 4 um (R0)    Upper row, y = 222.28 um (MX)
+======  ===========  ==========================  ==============================
+0       12.000       lane 0                      lane 1
+1       378.000      lane 2                      lane 3
+2       743.952      lane 4                      lane 5
+3       1,109.904    lane 6                      lane 7
+======  ===========  ==========================  ==============================
+
+2 Pins
+======
+
+Every signal pin faces its partner in the SoC. The Gram link is on the north
+edge, the weight requests and data on the south edge, and the clock, resets,
+``aclk_phase``, AXI4-Lite slave, ``irq`` and scan ports on the west edge.
+The east edge has no signal pin. The positions below were read from the
+final database of run top_route_5 and give the centre of each pin shape,
+along the edge. The bits of a bus are not in order along the edge, so the
+LEF view gives the position of each bit.
+
+2.1 North edge
+--------------
+
+The north pins are M5 shapes of 0.024 x 0.084 um at y = 432.81 um, on a
+0.144 um pitch, listed below.
+
+====================  ==========  ===  ==================
+Port                  Bits        Dir  x (um)
+====================  ==========  ===  ==================
+``gram_data``         [95:0]      in   698.988 to 713.100
+``gram_ready``        1           out  712.668
+``gram_sof``          1           in   712.812
+``gram_valid``        1           in   712.956
+====================  ==========  ===  ==================
+
+2.2 South edge
+--------------
+
+The south pins are M5 shapes of 0.024 x 0.084 um at y = 0, listed below.
+
+====================  ==========  ===  ==================
+Port                  Bits        Dir  x (um)
+====================  ==========  ===  ==================
+``wgt_last``          1           out  678.972
+``wgt_valid``         1           out  679.116
+``wreq_tone``         [10:0]      in   679.260 to 740.316
+``wgt_ready_tone``    1           out  679.836
+``wreq_valid``        1           in   680.268
+``wreq_ready``        1           out  680.412
+``wgt_data``          [191:0]     out  680.556 to 798.924
+====================  ==========  ===  ==================
+
+2.3 West edge
+-------------
+
+The west pins are M4 shapes of 0.084 x 0.024 um at x = 0, listed below in
+the order of their lowest position. The ``clk`` pin is 0.4 um long and
+stands at the spine's centre line. Thirty pins stand apart at the
+north-west corner, the top's scan inputs 32 to 35 and the 26 AXI4-Lite
+inputs that the block does not decode (address bits 1 and 0, data bits 31
+to 12 and their strobes).
+
+===================  ===============  ===  ===================
+Port                 Bits             Dir  y (um)
+===================  ===============  ===  ===================
+``s_axi_rresp``      [1:0]            out  185.196 to 216.732
+``scan_out``         [35:0]           out  188.652 to 224.940
+``s_axi_bresp``      [1:0]            out  192.972 to 214.716
+``irq``              1                out  207.228
+``scan_in``          [31:0]           in   207.372 to 225.372
+``s_axi_arready``    1                out  207.516
+``s_axi_araddr``     [11:2]           in   207.804 to 228.540
+``s_axi_bready``     1                in   207.948
+``s_axi_rdata``      [31:0]           out  208.236 to 227.676
+``s_axi_wdata``      [11:0]           in   213.276 to 228.108
+``s_axi_bvalid``     1                out  213.996
+``s_axi_awvalid``    1                in   214.284
+``s_axi_arvalid``    1                in   214.572
+``axi_rst_n``        1                in   214.860
+``s_axi_awready``    1                out  215.292
+``s_axi_rvalid``     1                out  215.436
+``aclk_phase``       1                out  215.580
+``rst_n``            1                in   215.724
+``s_axi_rready``     1                in   216.012
+``clk``              1                in   216.300
+``s_axi_awaddr``     [11:2]           in   217.020 to 227.964
+``s_axi_wstrb``      [1:0]            in   217.308 to 217.596
+``test_mode``        1                in   222.204
+``scan_en``          1                in   222.348
+``s_axi_wready``     1                out  228.252
+``s_axi_wvalid``     1                in   228.396
+``scan_in``          [35:32]          in   427.836 to 428.268
+``s_axi_wstrb``      [3:2]            in   428.412 to 428.556
+``s_axi_wdata``      [31:12]          in   428.700 to 431.436
+``s_axi_awaddr``     [1:0]            in   431.580 to 431.724
+``s_axi_araddr``     [1:0]            in   431.868 to 432.012
+===================  ===============  ===  ===================
+
+3 Supply
+========
+
+``VDD`` and ``VSS`` are brought out as M9 straps 1.6 um wide that run the
+full height of the die, from y = 0.261 to 432.549 um. They alternate on a
+5.4 um pitch and are listed below.
+
+=======  ======  ===========================  ========================
+Pin      Straps  First and last centre (um)   Pitch of one rail (um)
+=======  ======  ===========================  ========================
+``VDD``  136     x = 8.316 to 1,466.316       10.8
+``VSS``  137     x = 2.916 to 1,471.716       10.8
+=======  ======  ===========================  ========================
+
+The grid below M9 is the top's own. M8 straps of the same width and pitch
+run east-west below the M9 straps, and M7 straps cross the whole strip
+north-south and land on the lanes' M6 supply straps wherever they cross. No
+lane supply goes above M6.
+
+The block's static IR-drop analysis feeds the M9 straps at points on a
+50 um pitch that stand for the SoC's bumps, with several points under each
+bump pad. The SoC must connect each rail at every point of that pitch,
+because a sparser connection raises the drop beyond the block's share
+(section 8.4). The drop of the SoC's own grid and package comes on top.
+
+4 Clocks
+========
+
+``clk`` enters at the middle of the west edge, in line with the spine. The
+top's trunk carries it along the spine to a tap at each column centre, and
+each tap drives the clock pins of its two lanes and the spine registers that
+exchange data with them. Each lane builds its own tree from its clock pin.
+The insertion that results is given in the clock table (section 9).
+
+``aclk`` is ``clk`` divided by two inside the block. The divide-by-two
+register ``u_clkdiv.aclk_q`` drives the buffer ``u_clkdiv.u_aclk_buf``, at
+whose output ``aclk`` is defined as a generated clock. The divider has no
+reset. It runs whenever ``clk`` runs, through both resets and in scan
+shift, and reaches its two-cycle sequence at the first ``clk`` edge from any
+start state. ``aclk_phase`` is the output of a ``clk`` register of the
+divider, high in the ``clk`` cycle that ends on a rising edge of ``aclk``.
+
+The block does not drive ``aclk`` out. The SoC rebuilds it from its own
+``clk`` with a register whose D input is ``aclk_phase``. That register rises
+at the same ``clk`` edge as the block's ``aclk`` and has the same waveform,
+and it is defined as a clock generated from ``clk`` divided by two. The
+AXI4-Lite master and the interrupt input are clocked by the rebuilt clock.
+
+Every port delay of the block (section 8.1) counts from the register of the
+block nearest the mean clock arrival of the top's registers, which the SDC
+view finds once the clocks are propagated. The SoC must balance its own
+clock tree to that arrival. The mean late arrival at the top's registers is
+listed below (run flat_final_2, estimate).
+
+=========  ==========  =============  =============
+Clock      Registers   At SS (ps)     At FF (ps)
+=========  ==========  =============  =============
+``clk``    1,933       1,135.1        807.3
+``aclk``   133         1,081.4        615.6
+=========  ==========  =============  =============
+
+5 Resets
+========
+
+Both reset pins are asynchronous and active low. Each one passes a
+two-stage synchronizer into ``clk`` and one more register, which
+synchronize its assertion and its release alike, so a reset takes effect at
+the third or fourth ``clk`` edge after its pin changes. The pins may
+therefore be driven from any clock domain of the SoC. Inside the block the
+path from each reset pin to its synchronizer is held to one ``clk`` period
+(833.34 ps), and it has no hold requirement.
+
+At power-up the sequence below is followed.
+
+1. ``rst_n`` and ``axi_rst_n`` are held low together, with ``test_mode`` and
+   ``scan_en`` low, while ``clk`` starts. The divider and ``aclk_phase``
+   start with ``clk``.
+2. Both stay low for at least 16 ``clk`` cycles with ``clk`` running. The
+   length covers the synchronizers (4 cycles), the registered stages that
+   carry the core reset to the lanes (at most 7 cycles) and two ``aclk``
+   edges.
+3. The resets are released in either order. ``s_axi_awready``,
+   ``s_axi_wready`` and ``s_axi_arready`` rise within 8 ``clk`` cycles of
+   the release of ``axi_rst_n``, and ``gram_ready`` and ``wreq_ready``
+   within 16 cycles of the release of ``rst_n``.
+4. Software sets ``TONES`` if the update has other than 1,992 tones, and
+   ``IRQ_ENABLE``. The estimator then starts the first update with
+   ``gram_sof``.
+
+Later, either reset can be asserted alone for the same minimum of 16
+``clk`` cycles. What each one resets is given in the Iliamna-MINV Interface
+Specification, section 7.2.
+
+6 Scan and test
+===============
+
+The block has 36 scan chains, stitched by the flow, so they exist in the
+netlist view only. In the RTL the top's ``scan_out`` bits are driven low.
+Each lane chain passes two registers of the top on the way in and two on the
+way out. The chains are listed below, with the flop counts of the scan shift
+simulation on the databases of record (first pass, runs lane_signoff_2 and
+top_signoff_3).
+
+=========  ==========================================  =========  ========  ================
+Chains     Registers                                   Flops      Clock     ``scan_out``
+=========  ==========================================  =========  ========  ================
+0 to 31    lane L holds chains 4L to 4L+3, with four   5,632      ``clk``   as shifted in
+           registers of the top                        each
+32, 33     ``clk`` registers of the top                599 each   ``clk``   complemented
+34         ``clk`` registers of the top                600        ``clk``   as shifted in
+35         ``aclk`` registers of the top               133        ``aclk``  complemented
+=========  ==========================================  =========  ========  ================
+
+The scan flops of the library have an inverted output only, so every flop
+inverts the data that it shifts, and a chain with an odd number of flops
+returns its input complemented. The counts follow the netlist view, which
+is the reference when the layout changes.
+
+Scan shift is entered with ``test_mode`` and ``scan_en`` high and both reset
+pins held high. ``test_mode`` bypasses the reset synchronizers, so the reset
+pins act directly. ``scan_en`` opens every clock gate and selects the scan
+path of every register, and the output registers are scan registers too, so
+the ports carry scan data while it is high. ``clk`` runs at 100 MHz in
+shift. The divider keeps running, so ``aclk`` runs at 50 MHz and chain 35
+shifts once in every two ``clk`` cycles. The register behind ``aclk_phase``
+is on a chain, so ``aclk_phase`` carries scan data during shift. The tester
+takes the phase of ``aclk`` from ``aclk_phase`` while ``scan_en`` is low,
+and the divider keeps that phase while ``test_mode`` is high. In shift every
+port is constrained to 2,000 ps at most and 0 at least outside the block,
+against its own clock.
+
+7 Hand-off views
 ================
 
 The views of both levels are built by ``make views`` into ``build/views/``
@@ -71,7 +321,7 @@ view only, which is derated by 10% at every corner, so every timing figure
 that rests on it is an estimate. This includes the arcs of the lane's
 Liberty views and of the top's, which contain the lanes.
 
-2.1 Limits of the top's Liberty views
+7.1 Limits of the top's Liberty views
 -------------------------------------
 
 The top's Liberty views carry no arcs on the AXI4-Lite ports and ``irq``.
@@ -84,10 +334,10 @@ and TT, where the minimum exceeds the maximum. The rising edge reads
 796.7 ps against 598.4 ps at SS and 583.4 ps against 533.6 ps at TT. With
 the same libraries, constraints and parasitics, OpenSTA reports a latency of
 537.6 to 1,222.0 ps at SS from ``clk`` to the top's registers and lane pins
-for a rising edge. Neither arc should therefore be taken as the block's
-insertion, which the clock table gives.
+for a rising edge (run views_1). Neither arc should therefore be taken as
+the block's insertion, which the clock table gives (section 9).
 
-2.2 View check
+7.2 View check
 --------------
 
 ``make views-check`` reads every view once against its final database. It
@@ -111,103 +361,280 @@ ports   SDC                           every ``get_ports`` pattern matches a port
 that lacks the pin ``gram_valid`` and is 200 um high, and it must fail on
 both items of the lane's LEF.
 
-3 Pins
-======
+8 Budgets
+=========
 
-The Gram link (``gram_``) is on the centre third of the north edge. The
-weight requests and data (``wreq_``, ``wgt_``) are on the centre third of
-the south edge. The clock, both resets, ``aclk_phase``, the AXI4-Lite slave,
-``irq`` and the scan ports are on the west edge, with ``clk`` at its middle.
-The spans and pin counts are given in the Iliamna-MINV Design Plan,
-section 6.3.
+Every timing figure of this section rests on the SRAM's typical view, through
+the lane's Liberty views or the flat netlist, and is an estimate.
 
-4 Clocks
-========
+8.1 Block ports
+---------------
 
-The SoC's clock tree must take the ``clk`` pin as a sink whose insertion
-equals the block's mean insertion at its port registers, which the clock
-table lists. The SoC registers on the Gram link and the weight port then see
-the clock at the same time as the block's port registers, which is what the
-port delays assume (Iliamna-MINV Design Plan, section 8.1).
+The SoC side of each interface is given the port delays below, counted from
+the block's mean clock arrival (section 4). The block keeps the rest of the
+period, less the setup uncertainty of 25 ps. The minimum port delay is 0 on
+every port, so hold at a port register is met inside the block.
 
-The block does not drive ``aclk`` out. The SoC rebuilds it from its own
-``clk`` with a register whose D input is ``aclk_phase``. The register's
-output rises at the same ``clk`` edge as the block's ``aclk`` and has the
-same waveform, and it is defined as a clock generated from ``clk`` divided
-by two. While both resets are asserted, ``aclk_phase`` is 0, so the rebuilt
-clock stops at 0 together with the block's own. The AXI4-Lite master and the
-interrupt input are clocked by the rebuilt clock, balanced to the block's
-mean ``aclk`` insertion at its AXI4-Lite port registers.
+====================================  =========  ==================  =================
+Interface                             Period     Port delay (max)    Inside the block
+====================================  =========  ==================  =================
+Gram link and weight requests, in     833 ps     330 ps              478 ps
+``gram_ready``, ``wreq_ready``, out   833 ps     330 ps              478 ps
+Weight data, out                      833 ps     375 ps              433 ps
+``aclk_phase``, out                   833 ps     330 ps              478 ps
+AXI4-Lite and ``irq``, in and out     1,667 ps   900 ps              742 ps
+====================================  =========  ==================  =================
 
-5 Resets
-========
+8.2 Lane ports as the top sees them
+-----------------------------------
 
-Both reset pins are asynchronous and active low. The block synchronizes each
-one into every domain that uses it, so they may be driven from any clock
-domain of the SoC. At power-up the sequence below is followed.
+``make budgets`` times the final top over the lane's Liberty views in the
+functional mode, one corner a session, and writes the arrival and required
+time at every lane pin into ``build/views/minv_lane_budgets.csv``.
+``VIEWS_TOP_WORK`` names the top's work folder and ``BUDGETS_LANE_VIEWS``
+the folder of the lane views that it was built with. Each port is reduced to
+its worst bit over all eight lanes, for setup and for hold at SS and at FF,
+and the file names that bit and the arrival at its lane's clock pin. Times
+are in ps from the rising edge at the block's ``clk`` pin, with propagated
+clocks. A setup required time therefore includes the capture edge at 833.3
+ps. The required time of a lane input comes from the lane's own setup or
+hold arc, and that of a lane output from the top's capture register back
+through the spine.
 
-1. ``rst_n`` and ``axi_rst_n`` are held low together, with ``test_mode`` and
-   ``scan_en`` low, while ``clk`` starts.
-2. Both stay low for at least 16 ``clk`` cycles with ``clk`` running
-   (Iliamna-MINV Interface Specification, section 7.2). ``aclk`` and
-   ``aclk_phase`` stay at 0 meanwhile.
-3. The resets are released in either order. ``s_axi_awready``,
-   ``s_axi_wready`` and ``s_axi_arready`` rise within 8 ``clk`` cycles of
-   the release of ``axi_rst_n``, and ``gram_ready`` and ``wreq_ready``
-   within 16 cycles of the release of ``rst_n``.
-4. Software sets ``TONES`` if the update has other than 1,992 tones, and
-   ``IRQ_ENABLE``. The estimator then starts the first update with
-   ``gram_sof``.
+The table below is taken from run budgets_1, which ran ``make budgets`` on
+the top of run top_route_5 and the lane views of run lane_route_4 (29 s,
+0.9 GB). It gives setup at SS and hold at FF, the corners at which each
+check is tightest.
 
-Later, either reset can be asserted alone for the same minimum length. What
-each one resets is given in the Interface Specification, section 7.2.
+===================  ===  ====  ========  ========  =======  ========  ========  =======
+Port                 Dir  Bits  SS setup  SS setup  SS       FF hold   FF hold   FF hold
+                                arrival   required  setup    arrival   required  slack
+                                                    slack
+===================  ===  ====  ========  ========  =======  ========  ========  =======
+``ctl_clear``        in   1     1,506.5   1,660.2   153.7    758.2     685.8     72.4
+``gram_beat``        in   3     1,536.9   1,642.1   105.2    715.5     660.2     55.3
+``gram_data``        in   96    1,593.1   1,644.6   51.5     702.6     648.6     54.0
+``gram_parity``      in   1     1,533.5   1,655.5   122.0    697.0     639.5     57.5
+``gram_slot``        in   8     1,507.3   1,652.9   145.6    704.7     638.4     66.4
+``gram_sof``         in   1     1,516.7   1,647.7   131.0    708.1     636.9     71.2
+``gram_valid``       in   1     1,501.1   1,667.3   166.2    723.8     639.8     84.0
+``rst_n``            in   1     1,520.7   1,688.5   167.8    721.4     647.4     74.0
+``scan_in``          in   4     1,555.3   1,743.8   188.5    729.5     674.8     54.6
+``wreq_slot``        in   8     1,598.4   1,644.8   46.4     693.5     637.7     55.8
+``wreq_valid``       in   1     1,680.6   1,636.8   -43.8    839.2     667.0     172.2
+``gram_credit``      out  1     1,200.7   1,234.2   33.5     762.9     688.8     74.1
+``scan_out``         out  4     1,145.9   1,398.9   253.0    714.6     753.8     -39.2
+``sts_done``         out  1     1,230.2   1,489.2   259.1    755.8     674.8     81.0
+``sts_done_parity``  out  1     1,215.3   1,572.2   356.9    742.0     700.4     41.6
+``sts_idle``         out  1     1,194.6   1,190.2   -4.4     744.9     707.5     37.4
+``sts_sat_count``    out  16    1,263.3   1,568.1   304.7    730.8     784.0     -53.2
+``wgt_data``         out  192   1,297.8   1,325.6   27.8     766.5     771.3     -4.8
+``wgt_last``         out  1     1,302.4   1,267.6   -34.8    788.5     608.6     179.9
+``wgt_ready_tone``   out  1     1,300.7   1,263.8   -36.8    827.1     649.1     178.0
+``wgt_valid``        out  1     1,311.2   1,328.3   17.0     792.2     647.2     145.0
+===================  ===  ====  ========  ========  =======  ========  ========  =======
 
-6 Supply
-========
+``scan_en`` and ``test_mode`` are held at 0 in the functional mode and have
+no timing. The lane clock pins are reached at 540.3 to 637.9 ps at SS and
+424.2 to 529.9 ps at FF, early to late. Hold at SS has at least 10.9 ps of
+slack (``sts_sat_count``) and setup at FF at least 264.1 ps. The four setup
+misses at SS and the three hold misses at FF lie on top paths to and from
+the lanes and belong to the top's open slack (section 11).
 
-``VDD`` and ``VSS`` are brought out on M9. The block's static IR-drop
-analysis feeds them at points on a 50 um pitch that stand for the SoC's
-bumps, with several points under each bump pad. The SoC must connect its
-supply at every point of that pitch. A sparser connection raises the drop
-beyond the block's limit.
+8.3 Clock insertion
+-------------------
 
-The block's static drop is at most 3% of the supply on each rail, from the
-M9 feed points to the cells, at the typical corner and with 3 mW for each
-SRAM. The top's grid has 2.6% of it, from the feed points to the lane pins,
-and each lane 0.4%, from its pins to its cells. The drop of the SoC's own
-grid and package comes on top. The planned power of the block is about
-250 mW (Iliamna-MINV Design Plan, section 8.3).
+The flat insertion of ``clk`` at SS is shared between the top and the lane as
+the Iliamna-MINV Design Plan, section 8.2, derives it. The shares and the
+measured figures are listed below.
 
-7 Scan
-======
+==============================================  ========  =========================  ==================
+Share                                           Budget    Measured at SS             Run
+==============================================  ========  =========================  ==================
+Top, ``clk`` pin to lane clock pin              355 ps    619.5 to 642.6 ps          flat_final_2
+Top, scripted trunk (not of record)             355 ps    554 to 573 ps              top_clock_2
+Lane, lane clock pin to register or SRAM        230 ps    391.7 to 738.4 ps          flat_final_2
+Lane, hub tree of the frozen RTL (placed)       230 ps    308 to 396 ps              lane_grt_9
+Margin                                          10 ps
+Flat total, ``clk``                             595 ps    1,381.0 ps (FF 1,080.4)    flat_final_2
+Flat total, ``aclk``                            714 ps    1,084.1 ps (FF 618.4)      flat_final_2
+Skew, every register and SRAM clock pin         100 ps    506.0 ps (FF 584.2)        flat_final_2
+==============================================  ========  =========================  ==================
 
-The block has 36 scan chains, listed below. They are stitched by the flow,
-so they exist in the netlist view only. In the RTL ``scan_out`` is driven
-low.
+The top's share is the sum of the trunk (310 ps) and the tap (45 ps) of the
+plan. The lane figures of run flat_final_2 are the earliest and latest
+register of each lane less that lane's clock pin, on the tree that the tree
+builder arranged in the routed lane. The hub tree of run lane_grt_9 has not
+been routed, and its figure uses placement parasitics. Every figure is an
+estimate.
 
-=========  ===========================================  ========
-Chains     Registers                                    Clock
-=========  ===========================================  ========
-0 to 31    lane L holds chains 4L to 4L+3               ``clk``
-32 to 34   ``clk`` registers of the top                 ``clk``
-35         ``aclk`` registers of the top                ``aclk``
-=========  ===========================================  ========
+8.4 Static IR drop
+------------------
 
-In shift ``scan_en`` and ``test_mode`` are high, ``clk`` runs at 100 MHz
-and the divider keeps running, so ``aclk`` runs at 50 MHz and chain 35
-shifts once in every two ``clk`` cycles. ``test_mode`` bypasses the reset
-synchronizers, so the reset pins act directly and are held high during
-shift. The register behind ``aclk_phase`` is itself on a chain, so
-``aclk_phase`` carries scan data during shift. The tester takes the phase of
-``aclk`` from ``aclk_phase`` while ``scan_en`` is low, and the divider keeps
-that phase while ``test_mode`` is high.
+The static drop of the block may reach 3% of the supply on each rail, from
+the M9 feed points to the cells, at the typical corner and with 3 mW for
+each SRAM. The drops of the two levels add, so the limit is split between
+them as listed below with the measured drops.
 
-The scan flops of the library have an inverted output only, so every flop
-inverts the data that it shifts. A chain with an odd number of flops returns
-its input complemented, and the number of flops in each chain is taken from
-the netlist view.
+==============================  ======  ========  ==================  ==================  ==============
+Level                           Share   At 0.7 V  VDD measured        VSS measured        Run
+==============================  ======  ========  ==================  ==================  ==============
+Top, feed points to lane pins   1.8%    12.6 mV   1.082%              1.199%              top_signoff_3
+Lane, pins to cells             1.2%    8.4 mV    0.855%              0.832%              lane_signoff_2
+Sum                             3.0%    21.0 mV   1.937%              2.031%              both above
+==============================  ======  ========  ==================  ==================  ==============
 
-8 Open items
-============
+The top's worst drop is at the delay stages of a spine subtree, at
+(557.7, 216.3) um, and the lane's at a clock buffer at (107.1, 57.2) um.
+The sum is that of the project's check, which adds the top's drop at the
+lane pins to the lane's own worst drop. Run lane_signoff_5 repeated the
+lane's analysis against the revised share and read 0.86% and 0.83%. The
+SRAM power is assumed, so every drop is an estimate.
 
-The block is not signed off yet. See the README's table of targets.
+8.5 Hold buffers and SLVT cells
+-------------------------------
+
+Hold buffers must stay under 10% of the cell area and SLVT cells at or
+below 35% of the cells at each level. The shares measured by the project's
+cell-mix check are listed below.
+
+=====  ================================================  ===========  =========================
+Level  Hold buffers, share of cell area                  SLVT cells   Run
+=====  ================================================  ===========  =========================
+Top    16.08% (3,941 buffers, 307.0 of 1,909.3 um2)      13.62%       top_route_5
+Top    14.09%, scripted trunk, no GDS                    not read     top_clock_1
+Top    14.58%, trunk repeaters at 185 um, no GDS         not read     top_clock_2
+Lane   2.66%                                             22.21%       lane_route_4
+=====  ================================================  ===========  =========================
+
+The top's hold buffers miss the limit on each of the three databases above.
+The lane's hold buffers and both SLVT shares pass.
+
+9 Clock table
+=============
+
+The clock table gives the late arrival of the rising edge at every register
+and SRAM clock pin from the ``clk`` pin, in the functional mode with
+propagated clocks. ``make flat-timing`` writes it from the functional
+sessions at SS and FF of the flat timing, which reads the final netlists and
+SPEF of both levels with the kit's cell libraries and the SRAM's typical
+view, and reduces each lane's SPEF as it is read. The lane clock pin column
+gives the earliest arrival at a leaf pin on the clock net inside each lane,
+and the flat rows cover every sink of the clock. The lanes have no ``aclk``
+sink. The table below is that of run flat_final_2, on the lane of run
+lane_route_4 and the top of run top_route_5. It is an estimate.
+
+=====  ======  ================  ===============  =======  ========  =======  =======
+Clock  Corner  Instance          Lane clock pin   Sinks    Earliest  Latest   Spread
+                                 (ps)                      (ps)      (ps)     (ps)
+=====  ======  ================  ===============  =======  ========  =======  =======
+clk    SS      ``g_lane[0]``     624.8            22,524   1,016.8   1,361.4  344.6
+clk    SS      ``g_lane[1]``     624.8            22,524   1,016.8   1,361.4  344.6
+clk    SS      ``g_lane[2]``     642.6            22,524   1,036.4   1,381.0  344.6
+clk    SS      ``g_lane[3]``     640.0            22,524   1,033.2   1,377.8  344.6
+clk    SS      ``g_lane[4]``     624.2            22,524   1,016.3   1,360.9  344.6
+clk    SS      ``g_lane[5]``     623.2            22,524   1,015.0   1,359.6  344.6
+clk    SS      ``g_lane[6]``     620.5            22,524   1,012.4   1,357.0  344.6
+clk    SS      ``g_lane[7]``     619.5            22,524   1,011.2   1,355.8  344.6
+clk    SS      top                                1,933    875.0     1,230.5  355.6
+clk    SS      flat                               182,125  875.0     1,381.0  506.0
+aclk   SS      top                                133      1,078.8   1,084.1  5.3
+clk    FF      ``g_lane[0]``     505.1            22,524   741.3     1,049.3  308.0
+clk    FF      ``g_lane[1]``     505.1            22,524   741.3     1,049.3  308.0
+clk    FF      ``g_lane[2]``     535.0            22,524   772.4     1,080.4  308.0
+clk    FF      ``g_lane[3]``     532.3            22,524   769.3     1,077.3  308.0
+clk    FF      ``g_lane[4]``     492.2            22,524   728.4     1,036.4  308.0
+clk    FF      ``g_lane[5]``     491.1            22,524   727.1     1,035.1  308.0
+clk    FF      ``g_lane[6]``     489.1            22,524   725.2     1,033.2  308.0
+clk    FF      ``g_lane[7]``     488.1            22,524   724.0     1,032.0  308.0
+clk    FF      top                                1,933    496.2     906.0    409.9
+clk    FF      flat                               182,125  496.2     1,080.4  584.2
+aclk   FF      top                                133      613.0     618.4    5.3
+=====  ======  ================  ===============  =======  ========  =======  =======
+
+The specification allows 595 ps of flat insertion on ``clk``, 714 ps on
+``aclk`` and a spread of 100 ps. The table misses all three at SS, and at FF
+all but the ``aclk`` insertion of 618.4 ps. Run flat_final_1 wrote the same
+table, and the clock rows of run flat_final_2 reproduce it.
+
+10 Sign-off status
+==================
+
+Neither level is signed off. Each was taken through sign-off in groups for
+memory, on the databases of record, and the project's own checks were run
+on the same databases. The results are listed below.
+
+==============  ==========================================================  ===========================  ===================================
+Level           Passed                                                      Open or failed               Runs
+==============  ==========================================================  ===========================  ===================================
+Lane            lock, design, bench, coverage, structure, equiv,            slack, electrical, clocks,   lane_signoff_1 to lane_signoff_5
+                crossings, placement, macros, grid, routing, power,         rtl
+                corners, parasitics, sdc, constrained, exceptions, DRC,
+                LVS, gatesim, goals, size and IR on the revised limits
+Top             lock, design, bench, coverage, size, structure, equiv,      slack, electrical, clocks,   top_signoff_3 to top_signoff_5
+                rtl, crossings, placement, macros, grid, routing,           DRC, levels
+                parasitics, corners, sdc, constrained, exceptions, power,
+                gatesim, IR, LVS, goals
+Project checks  reset simulation, scan shift simulation, summed IR drop     hold buffers of the top,     first pass, flat_final_2, views_1
+                                                                            flat timing, clock table,
+                                                                            views check (5 items)
+==============  ==========================================================  ===========================  ===================================
+
+The items below were not run or not judged.
+
+* The top's DRC drew 1,303 of the die's 6,512 windows (run top_signoff_4),
+  so the rest of the die was not checked.
+* No whole sign-off run has judged either level's GDS in one piece, and
+  ``make signoff`` has not been run as one command.
+* The kit has no antenna rules and no LVS deck. Antenna is not applicable,
+  and LVS traces metal and vias to the cells' and lanes' pins.
+* Flat timing ran at SS and FF only, in both modes. The TT corner was not
+  timed flat.
+* The top's mutant analysis leaves out its equivalence proofs, which need
+  more memory than the machine has. The mutant bars are met without them.
+* The later databases have no sign-off. Run lane_eco_1 wrote no routed
+  database, run lane_grt_11 stopped in its repair, runs top_route_7 and
+  top_clock_2 have no DRC, and the DRC of the GDS of run top_clock_1 was
+  stopped after 95 minutes without a result. The databases of record stay
+  those of runs lane_route_4 and top_route_5.
+
+11 Open items
+=============
+
+The open items and their figures are listed below. Timing figures rest on
+the SRAM's typical view and are estimates.
+
+==========================  ==========================================================================  ===================
+Item                        Figure                                                                      Run
+==========================  ==========================================================================  ===================
+Lane slack                  setup -764.3 ps at SS (6,136 endpoints, 733.3 ns in all), hold -245.7 ps    lane_signoff_2
+                            on scan shift paths, pulse width -276.9 ps on 62 gated store clock pins
+Lane slack, frozen RTL      -54.4 ps after setup repair at the global route's estimate, not routed      lane_grt_11
+Lane electrical             4,270 pins over the slew limit at SS (worst 2.20 ns), 20 over               lane_signoff_2
+                            capacitance, ``scan_out[0]`` to ``[3]`` without a port buffer
+Lane rtl                    8,473 of 20,987 registers' next states differ from the RTL, with 2,148      lane_signoff_2
+                            RTL and 1,237 netlist registers unpaired, units alone pass                   lane_rtl_1
+Lane clocks                 clock slew 661.8 ps at TT on 267 gated store clock pins                     lane_signoff_2
+Top slack                   setup -483.2 ps at SS (408 of 5,012 endpoints), output -39.0 ps at          top_signoff_3
+                            ``wgt_data[142]``, hold -39.5 ps at SS and -186.7 ps at FF
+Top slack, scripted trunk   setup -394.9 ps at SS at the cloned dispatcher gate enables, which need     top_clock_2
+                            an RTL change, hold -26.0 ps at SS
+Top electrical              145 pins over the slew limit at SS (worst 3.06 ns at ``_8207_/A``),         top_signoff_3
+                            ``scan_out[35]`` without a port buffer
+Top clocks                  port-register skew 90.9 ps against 41.7 ps, clock slew 201.5 ps at TT       top_signoff_3
+                            on 20 pins
+Top DRC                     6 markers of rule M6.W.3 at the clock trunk in the windows drawn            top_signoff_4
+Top levels                  the lane's own sign-off is open                                             lane_signoff_2
+Clock insertion             ``clk`` 1,381.0 ps at SS against 595, ``aclk`` 1,084.1 ps against 714,      flat_final_2
+                            spread 506.0 ps against 100
+Flat timing                 setup -764.3 ps and hold -245.7 ps at SS, setup -406.9 ps and hold          flat_final_2
+                            -252.6 ps at FF in func, hold -38.0 and -185.4 ps in shift
+Hold buffers                top 16.08% of cell area against 10%                                         top_route_5
+Top views                   no arcs on the AXI4-Lite ports and ``irq``, ``clk`` tree arcs with the      views_1
+                            minimum above the maximum at SS and TT
+==========================  ==========================================================================  ===================
+
+The lane is about eight times its first estimate, and the clock insertion
+of both levels together is more than twice its budget. The work still open
+includes the RTL change of the dispatcher's gate enables, a routed lane of
+the frozen RTL and a routed top whose trunk keeps its width rule.

@@ -136,6 +136,37 @@ views: $(VIEWS)
 	@ls -l $(VIEWS)
 
 # ----------------------------------------------------------------------------
+# Lane port budgets
+# ----------------------------------------------------------------------------
+
+# The final top is timed in the functional mode over the lane's Liberty
+# views, one corner a session, and each lane port gets the arrival and
+# required time of its worst bit over the eight lanes. BUDGETS_LANE_VIEWS
+# names the lane views of another run.
+BUDGETS_LANE_VIEWS ?= $(VIEWS_LANE_ABSTRACT)
+BUDGETS_FILE        = $(VIEWS_DIR)/minv_lane_budgets.csv
+BUDGETS_ORFS        = $(TOP_ORFS) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" NUM_CORES=2 \
+  WORK_HOME=$(VIEWS_WORK)/budgets_flow RESULTS_DIR=$(VIEWS_TOP_RESULTS) \
+  LANE_ABSTRACT_DIR=$(BUDGETS_LANE_VIEWS) LANE_LIB_DIR=$(BUDGETS_LANE_VIEWS) \
+  SCAN_CONTROLS_FREE=0 BUDGETS_SDC=$(CURDIR)/constraints/minv_top.func.sdc
+
+$(BUDGETS_FILE): $(VIEWS_WORK)/top.sha $(BUDGETS_LANE_VIEWS)/minv_lane_slow.lib $(BUDGETS_LANE_VIEWS)/minv_lane_fast.lib \
+    scripts/lane_budgets.tcl constraints/minv_top.func.sdc flow/common/derate.tcl
+	rm -f $(VIEWS_WORK)/budgets_slow.csv $(VIEWS_WORK)/budgets_fast.csv
+	$(BUDGETS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/lane_budgets.tcl RUN_LOG_NAME_STEM=budgets_slow \
+	  CORNERS=slow BUDGETS_CORNER=slow BUDGETS_OUT=$(VIEWS_WORK)/budgets_slow.csv
+	$(BUDGETS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/lane_budgets.tcl RUN_LOG_NAME_STEM=budgets_fast \
+	  CORNERS=fast BUDGETS_CORNER=fast BUDGETS_OUT=$(VIEWS_WORK)/budgets_fast.csv
+	cat $(VIEWS_WORK)/budgets_slow.csv > $@.new
+	tail -n +2 $(VIEWS_WORK)/budgets_fast.csv >> $@.new
+	mv $@.new $@
+
+.PHONY: budgets
+
+budgets: $(BUDGETS_FILE)
+	column -s, -t $(BUDGETS_FILE)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
