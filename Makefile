@@ -92,7 +92,13 @@ LANE_CTS_INPUTS   = flow/lane/layout.mk flow/lane/cts.tcl flow/lane/cts_post.tcl
 LANE_ROUTE_INPUTS = flow/lane/layout.mk flow/lane/grt_pre.tcl
 
 $(eval $(call content_stamp,cts,$(LANE_CTS_INPUTS),))
-$(eval $(call content_stamp,route,$(LANE_ROUTE_INPUTS),))
+# Setup repair at the global route's estimate works on the worst 5% of the
+# failing endpoints. Over all of them it took about 2.5 hours for 3,890
+# rounds, and the worst slack had levelled off at -54.4 ps after about
+# 3,000 (run lane_grt_11).
+LANE_GRT_TNS_PERCENT = 5
+
+$(eval $(call content_stamp,route,$(LANE_ROUTE_INPUTS),TNS_END_PERCENT=$(LANE_GRT_TNS_PERCENT)))
 $(eval $(call content_stamp,detail_route,flow/lane/detail_route.tcl,))
 $(eval $(call content_stamp,abstract,flow/lane/abstract.tcl constraints/minv_lane.flow.sdc,))
 
@@ -100,7 +106,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts.sha
 	$(LANE_ORFS) do-cts
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route.sha
-	$(LANE_ORFS) do-5_1_grt
+	$(LANE_ORFS) do-5_1_grt TNS_END_PERCENT=$(LANE_GRT_TNS_PERCENT)
 
 # The lane's own detailed route script bounds the router's memory. Its
 # database is kept as 5_2_drt.odb.

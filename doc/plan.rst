@@ -460,7 +460,7 @@ below.
 =====  ==============================  =====================================================  ====
 Edge   Span                            Ports                                                  Pins
 =====  ==============================  =====================================================  ====
-North  centre, x = 699 to 779          ``gram_``                                              99
+North  centre, x = 699 to 713          ``gram_``                                              99
 South  centre, x = 679 to 799          ``wreq_``, ``wgt_``                                    208
 West   whole edge, ``clk`` at spine    ``clk``, resets, ``aclk_phase``, ``s_axi_``, ``irq``,  185
                                        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
