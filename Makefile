@@ -114,7 +114,17 @@ $(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb $(LANE_STAMPS)/detail_r
 	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	mv $(LANE_RESULTS)/5_2_route.odb $@
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_drt.odb
+# Threshold-voltage swaps on the routed lane, timed with the extraction that
+# sign-off uses. A swap keeps the cell's layout and pins, so no net is
+# routed again.
+LANE_SWAP_SETTINGS = ECO_SWAP_INPUT=5_2_drt ECO_SWAP_MARGIN=0 ECO_SWAP_TNS_PERCENT=5 ECO_SWAP_PASSES=10
+
+$(eval $(call content_stamp,swap,flow/lane/eco_swap.tcl,$(LANE_SWAP_SETTINGS)))
+
+$(LANE_RESULTS)/5_2_swap.odb: $(LANE_RESULTS)/5_2_drt.odb $(LANE_STAMPS)/swap.sha
+	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_swap $(LANE_SWAP_SETTINGS)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_swap.odb
 	cp $< $(LANE_RESULTS)/5_2_route.odb
 	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -138,13 +148,14 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 	$(LANE_ORFS) do-gds
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-ci lane-paths lane-picture lane-cts lane-grt lane-drt lane-eco lane-eco-route lane-route lane-final lane-gds
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-ci lane-paths lane-picture lane-cts lane-grt lane-drt lane-swap lane-eco lane-eco-route lane-route lane-final lane-gds
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 lane-drt: $(LANE_RESULTS)/5_2_drt.odb
+lane-swap: $(LANE_RESULTS)/5_2_swap.odb
 lane-eco: $(LANE_RESULTS)/5_2_eco.odb
 lane-eco-route: $(LANE_RESULTS)/5_2_eco_route.odb
 lane-route: $(LANE_RESULTS)/5_route.odb

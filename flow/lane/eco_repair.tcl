@@ -20,12 +20,14 @@ set block [ord::get_db_block]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The global route's guides are kept in the database, and its estimate
-# follows the detours that the placement estimate leaves out (-623.5 ps
-# against -764.3 ps extracted, run lane_signoff_2).
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
+# The routed nets are extracted as sign-off extracts them. A net that the
+# clock step left without wires keeps the global route's estimate.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before.spef
+}
 
 proc report_state { label } {
   puts "eco $label"
@@ -99,8 +101,24 @@ report_state "after hold repair"
 # Legalization
 # ----------------------------------------------------------------------------
 
+# Only new and resized cells move. The rest are locked, so that their
+# wires stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $instances_before $name]
+       && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 global_route -start_incremental
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 estimate_parasitics -global_routing
