@@ -146,13 +146,15 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 
 # SLVT repeaters on the triple-width M6 trunk, spaced for the extraction's
-# RC of single-width M6 (12.5 ohm/um, 0.136 fF/um). With the BUFx16f's drive
-# of 0.27 kohm, input of 2.3 fF and intrinsic delay t0 of 15 to 20 ps at SS,
-# sqrt((t0 + R Cin) / (0.38 r c)) gives 155 to 180 um, and a repeated wire
-# timed in STA is flat within 1% from 148 to 185 um. The branch, west-end and
-# subtree roots are LVT.
+# RC of single-width M6 with the trunk's keep-out (12.8 ohm/um, 0.10 fF/um).
+# With the BUFx16f's drive of 0.27 kohm, input of 2.3 fF and intrinsic delay
+# t0 of 15 to 20 ps at SS, sqrt((t0 + R Cin) / (0.38 r c)) gives 179 to
+# 206 um, and a repeated wire timed in STA is flat within 1% from 160 to
+# 230 um. Any spacing from 185 to 246 um cuts the root run into four pieces,
+# the half runs into two and the column runs into one. The branch, west-end
+# and subtree roots are LVT.
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
-export TOP_TRUNK_SPACING      = 185
+export TOP_TRUNK_SPACING      = 210
 export TOP_ROOT_BUFFER        = BUFx16f_ASAP7_75t_L
 
 # Column 0 registers west of this x (um) form the west-end group, which

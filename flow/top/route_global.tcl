@@ -98,9 +98,7 @@ foreach blockage $blockages {
 # Trunk check
 # Every net must come out routed, the trunk with the rule on its M6 paths,
 # and the pre-route must be clean. The detailed route takes these wires as
-# its starting point and keeps the rule's spacing to them, so their tracks
-# stay reserved without blockages (narrow blockages beside the trunk drew
-# spacing markers against the wide wire that no round could clear).
+# its starting point, so their own tracks need no blockage.
 proc trunk_m6_segments {net} {
   set segments {}
   set length   0
@@ -176,6 +174,141 @@ if {[llength $failed] || $markers} {
 }
 
 utl::info FLW 44 "Trunk pre-routed on [llength $trunk_nets] nets."
+
+# ----------------------------------------------------------------------------
+# Trunk keep-out
+# ----------------------------------------------------------------------------
+
+# The extraction gives the trunk 0.095 fF/um with nothing near it, 0.159
+# with M6 wires 0.064 um from both edges and 0.222 over M4 wires on every
+# track. An M6 wire 0.192 um away or an M4 wire 0.2 um to the side adds
+# less than 0.01 fF/um. Obstructions on M4 and M6 along every pre-routed M6
+# segment keep the other nets out of those distances for the rest of the
+# route, since the rule's own spacing did not: other nets ran 0.064 um from
+# the trunk. The M6 strips start 0.08 um from the trunk's edge, beyond the
+# 0.072 um that the wide wire needs, because blockages on the tracks next to
+# it drew markers that no round cleared. Keep-outs of 0.288 um on both
+# layers sent spine nets across the lanes in the global route.
+set keepout_m6 [expr {round(0.192 * $dbu)}]
+set keepout_m4 [expr {round(0.200 * $dbu)}]
+set keepout_clearance [expr {round(0.080 * $dbu)}]
+
+proc keepout_subtract {rects hole} {
+  lassign $hole hole_left hole_bottom hole_right hole_top
+  set kept {}
+  foreach rect $rects {
+    lassign $rect left bottom right top
+    if {$hole_left >= $right || $hole_right <= $left || $hole_bottom >= $top || $hole_top <= $bottom} {
+      lappend kept $rect
+      continue
+    }
+    if {$hole_left > $left} {
+      lappend kept [list $left $bottom $hole_left $top]
+    }
+    if {$hole_right < $right} {
+      lappend kept [list $hole_right $bottom $right $top]
+    }
+    set inner_left  [expr {max($left, $hole_left)}]
+    set inner_right [expr {min($right, $hole_right)}]
+    if {$hole_bottom > $bottom} {
+      lappend kept [list $inner_left $bottom $inner_right $hole_bottom]
+    }
+    if {$hole_top < $top} {
+      lappend kept [list $inner_left $hole_top $inner_right $top]
+    }
+  }
+  return $kept
+}
+
+# Shapes of the clock's own nets
+# The clk port net is added, so that its pin and its wire to the first
+# trunk buffer stay reachable.
+set clock_nets $trunk_nets
+set port_net [[[$block findInst clk_trunk_root_0] findITerm A] getNet]
+lappend clock_nets $port_net
+set segments {}
+set holes {}
+set own [dict create M4 {} M6 {}]
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend holes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend holes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  }
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set path_iterator [odb::dbWirePathItr]
+  $path_iterator begin [$net getWire]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $shape]} {
+      set box [$shape cget -shape]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        foreach layer_name {M4 M6} {
+          dict lappend own $layer_name $rect
+        }
+        continue
+      }
+      set layer_name [[$box getTechLayer] getName]
+      dict lappend own $layer_name $rect
+      if {$layer_name eq "M6" && $net ne $port_net
+          && [$box xMax] - [$box xMin] >= max($dbu, [$box yMax] - [$box yMin])} {
+        lappend segments $rect
+      }
+    }
+  }
+}
+
+# Strips
+# A strip ends one minimum spacing short of its keep-out distance, where
+# the nearest wire may run. The M4 strip spans the trunk's width.
+set m6_spacing [[[[ord::get_db] getTech] findLayer M6] getSpacing]
+set m4_spacing [[[[ord::get_db] getTech] findLayer M4] getSpacing]
+set strips {}
+foreach segment $segments {
+  lassign $segment left bottom right top
+  set outer [expr {$keepout_m6 - $m6_spacing}]
+  dict lappend strips M6 \
+    [list $left [expr {$top + $keepout_clearance}] $right [expr {$top + $outer}]] \
+    [list $left [expr {$bottom - $outer}] $right [expr {$bottom - $keepout_clearance}]]
+  set outer [expr {$keepout_m4 - $m4_spacing}]
+  dict lappend strips M4 [list $left [expr {$bottom - $outer}] $right [expr {$top + $outer}]]
+}
+
+# Clearance to the clock's own shapes and pins
+foreach layer_name {M4 M6} {
+  set rects [dict get $strips $layer_name]
+  foreach rect [concat [dict get $own $layer_name] $holes] {
+    lassign $rect left bottom right top
+    set rects [keepout_subtract $rects [list [expr {$left - $keepout_clearance}] \
+      [expr {$bottom - $keepout_clearance}] [expr {$right + $keepout_clearance}] \
+      [expr {$top + $keepout_clearance}]]]
+  }
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set count 0
+  set length 0
+  foreach rect $rects {
+    lassign $rect left bottom right top
+    if {$right > $left && $top > $bottom} {
+      odb::dbObstruction_create $block $layer $left $bottom $right $top
+      incr count
+      incr length [expr {$right - $left}]
+    }
+  }
+  utl::info FLW 45 [format "Trunk keep-out on %s: %d obstructions, %.1f um long, along %d segments." \
+    $layer_name $count [expr {double($length) / $dbu}] [llength $segments]]
+  if {!$count} {
+    utl::error FLW 46 "No trunk keep-out on $layer_name."
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -108,8 +108,12 @@ close $stream
 set markers_before [llength [regexp -all -inline -line {^\s*violation type:} $text]]
 
 set repair_nets {}
+# A bus bit keeps its escapes in the database, and a plain name may not.
 foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-  set net [$block findNet [string map {\\ {}} $name]]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
   if {$net eq "NULL"} {
     utl::error FLW 51 "Marker net $name is not in the database."
   }
