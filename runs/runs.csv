@@ -83,4 +83,4 @@ top_clock_2,2026-12-26,671d3d8 with trunk repeaters at 185 um,minv_top,6_final a
 lane_grt_11,2026-12-26,b2054e0,minv_lane,5_1 global route (stopped in its setup repair),-93.9 after slew repair; -54.4 after 3140 setup repair rounds (estimate),-31.3 (estimate),+9.7 after the tree,0 after 30 rounds (43 min),not run,not read,not read,tree of lane_grt_9 with resistance-aware layer assignment; 2.61 m of wire; no database written; 6 threads
 budgets_1,2026-12-26,3ae548c,minv_top,lane port budgets (make budgets),-43.8,,-53.2,,,,,lane pins as the top of top_route_5 sees them over the lane views of lane_route_4; worst setup at SS wreq_valid -43.8 ps; worst hold at FF sts_sat_count -53.2 ps; 30 s; 0.9 GB
 lane_grt_12,2026-12-26,5515309,minv_lane,5_1 global route with repair,-55.7 after hold repair; -54.3 after setup repair (estimate),-24.1 (estimate; 1126 endpoints),repaired to 15 ps margin (456 hold buffers),0 after 30 rounds (41 min),not run,not read,not read,tree of lane_grt_9; setup repair on the worst 5% of endpoints ended in 32 min; 4546 resized (4239 VT); 769 buffers; 1 h 30 min; 7.6 GB; 8 threads
-top_clock_3,2026-12-26,415a475 with the trunk keep-out,minv_top,6_final on the detailed route with the 0.288 um keep-out (no route repair; no GDS),-348.5 (SS); -259.6 (FF),-19.2 (SS); -0.7 (FF),-52.0 (SS); -98.5 (FF),3363 at the global route (1421 with the 0.192/0.2 um keep-out),85 after the detailed route; route repair stopped (FLW-0055),not read,not read,M4 and M6 kept clear of the trunk; trunk 0.100-0.103 fF/um and 0.29 ps/um at SS; lane clock pins 405-410 ps at SS; the 0.192/0.2 um keep-out stopped in its detailed route at 96 markers after 4 rounds; lane views of lane_route_4; 4 threads
+top_clock_3,2026-12-26,9b49442 with both keep-outs at 0.288 um,minv_top,6_final on the detailed route with the 0.288 um keep-out (no route repair; no GDS),-348.5 (SS); -259.6 (FF),-19.2 (SS); -0.7 (FF),-52.0 (SS); -98.5 (FF),3363 at the global route (1421 with the 0.192/0.2 um keep-out),85 after the detailed route; route repair stopped (FLW-0055),not read,not read,M4 and M6 kept clear of the trunk; trunk 0.100-0.103 fF/um and 0.29 ps/um at SS; lane clock pins 405-410 ps at SS; the 0.192/0.2 um keep-out stopped in its detailed route at 96 markers after 4 rounds; lane views of lane_route_4; 4 threads
