@@ -576,6 +576,14 @@ At 0.57 ps/um for a repeated M4 clock net the same length would take
 734 ps (Iliamna-MINV Design Review, findings 10 and R1). The tap's share
 covers its drive into two lane clock pins and its spine registers.
 
+The extraction used by the flow and by sign-off does not reach that figure.
+Its rules hold one width for M6, so the wide trunk is given the resistance
+of a minimum-width wire (about 12.8 ohm/um), and its capacitance follows
+the wires near it. With other nets' M4 and M6 kept 0.288 um from the trunk
+it measures 0.10 fF/um and 0.29 ps/um at SS, against 0.40 ps/um with the
+router's own spacing (runs top_clock_2 and top_clock_3). At 0.29 ps/um the
+trunk takes about 373 ps, 63 ps above its share.
+
 The lane share covers a tree from the lane clock pin to about 21,000 flops
 and six SRAM clock pins, the farthest about 380 um of wire away (178 um
 along the edge and 203 um deep), with the clock gates at the root level.
