@@ -165,7 +165,9 @@ cover. Bench runs are named by their ``+test`` value.
        lane's own tree takes about 400 ps (runs lane_cts_2, lane_tree_3);
        with the trunk routed alone at its width, the lane pins are reached
        at 572 to 593 ps and then 554 to 573 ps (runs top_clock_1 and
-       top_clock_2), and the lane's hub tree takes
+       top_clock_2), and at 405 to 410 ps with other nets kept clear of
+       the trunk on a route with 85 markers (run top_clock_3); the lane's
+       hub tree takes
        308 to 396 ps (run lane_grt_9)
      - open
    * - 11
@@ -357,7 +359,11 @@ are listed below.
        tracks. The target stands with three recorded attempts, and a
        smaller lane, from the area recovery after release 1.0, is the
        lever that remains.
-     - clock table at SS and FF after each attempt
+     - clock table at SS and FF after each attempt: the lane pins at
+       572 to 593, 554 to 573 and 405 to 410 ps at SS (runs top_clock_1 to
+       top_clock_3); the extraction gives the wide trunk a minimum-width
+       resistance, and its best figure is 0.29 ps/um; open after three
+       attempts
    * - R2
      - A divider and west-end ``clk`` registers clocked near the pin arrive
        at about 90 ps against lane registers at 585 ps or later, a spread
