@@ -84,3 +84,7 @@ lane_grt_11,2026-12-26,b2054e0,minv_lane,5_1 global route (stopped in its setup 
 budgets_1,2026-12-26,3ae548c,minv_top,lane port budgets (make budgets),-43.8,,-53.2,,,,,lane pins as the top of top_route_5 sees them over the lane views of lane_route_4; worst setup at SS wreq_valid -43.8 ps; worst hold at FF sts_sat_count -53.2 ps; 30 s; 0.9 GB
 lane_grt_12,2026-12-26,5515309,minv_lane,5_1 global route with repair,-55.7 after hold repair; -54.3 after setup repair (estimate),-24.1 (estimate; 1126 endpoints),repaired to 15 ps margin (456 hold buffers),0 after 30 rounds (41 min),not run,not read,not read,tree of lane_grt_9; setup repair on the worst 5% of endpoints ended in 32 min; 4546 resized (4239 VT); 769 buffers; 1 h 30 min; 7.6 GB; 8 threads
 top_clock_3,2026-12-26,9b49442 with both keep-outs at 0.288 um,minv_top,6_final on the detailed route with the 0.288 um keep-out (no route repair; no GDS),-348.5 (SS); -259.6 (FF),-19.2 (SS); -0.7 (FF),-52.0 (SS); -98.5 (FF),3363 at the global route (1421 with the 0.192/0.2 um keep-out),85 after the detailed route; route repair stopped (FLW-0055),not read,not read,M4 and M6 kept clear of the trunk; trunk 0.100-0.103 fF/um and 0.29 ps/um at SS; lane clock pins 405-410 ps at SS; the 0.192/0.2 um keep-out stopped in its detailed route at 96 markers after 4 rounds; lane views of lane_route_4; 4 threads
+top_place_7,2026-12-26,031986d (branch top-enables2): 85d75ab with the dispatcher loads on the ungated clock,minv_top,3_6 placement with its repair,-140.6 (SS; ideal clocks; STA session),-0.14,+20.9 (SS; ideal clocks),GPL reverted at 0.182,not run,1635 (without fill and taps),11930 placed (7066 synthesized),head; skid and centre registers load through enable multiplexers; scan registers stay near their pins; dispatcher column 3 valid registers 570-600 um from their lanes; lane views of lane_route_4; 4 threads
+top_grt_10,2026-12-26,031986d (branch top-enables2): 85d75ab with the dispatcher loads and the channel units of the tree,minv_top,5_1 global route,-252.5 (SS); -133.2 (FF) (estimate),-17.72 (SS),-71.3 (SS); -104.7 (FF),442,not run,1890 (without fill and taps),14692,registers north and south of the spine get units with one level of leaf buffers; gates take the column of their registers; column 1 spread 130 ps after the tree (109 in top_clock_2; 271 with the old script); hold buffers 12.40%; 4 threads
+top_route_8,2026-12-26,031986d (branch top-enables2): 85d75ab as top_grt_10,minv_top,6_final after route repair (no GDS),-156.2 (SS); +58.8 (FF),-26.27 (SS),-21.9 (SS); -94.6 (FF),442 at the global route,0 after 8 rounds; 0 after the route repair,1890 (without fill and taps),14692,worst at g_lane[6] gram_valid from the column 3 valid register 600 um away; head entry multiplexers -128.3 ps; TNS at SS doubled from -12.26 ns; FF hold misses at the skid data inputs; detailed route 51 min and 6.9 GB on 2 threads; hold buffers 12.40%
+top_place_8,2026-12-26,031986d (branch top-enables2): 85d75ab with lane-facing registers held in global placement (not taken),minv_top,3_6 placement with its repair,-291.4 (SS; ideal clocks; STA session),-3.64,+19.1 (SS; ideal clocks),GPL reverted at 0.193 with GPL_KEEP_OVERFLOW 0.3,not run,1689 (without fill and taps),12151 placed,604 lane-facing registers held at their pins; column 3 valid registers beside their lanes; scan port registers drawn 540 um into the spine; with every step keeping buffers the placer stopped on an assertion; holding the scan port registers too diverged (113484 buffers at the resize); holding the 540 non-scan lane-facing registers diverged too; both stopped; 4 threads
