@@ -10,8 +10,8 @@ Iliamna-MINV Design Review
 1 Review
 ========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each worked concrete cases through it step by
+The plan was reviewed before design work against the requirements and the
+plan alone. The review worked concrete cases through it step by
 step: areas and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. A fault was reported only with a case that shows it. The plan
@@ -158,7 +158,8 @@ cover. Bench runs are named by their ``+test`` value.
      - The trunk runs on M6 at three times the minimum width (an even
        multiple is forbidden by the kit) and double spacing, with LVT clock
        buffers. The insertion is split 320 ps top, 260 ps lane and 15 ps
-       margin.
+       margin. Revision 10a replaces the split with 310 ps trunk, 45 ps tap,
+       230 ps lane and 10 ps margin, with SLVT repeaters.
      - clock table (flat insertion and spread per instance at SS and FF);
        the routed top of run top_route_3 reaches the lane pins at 749 to
        885 ps at SS, the trunk detoured by the spine's congestion, and the
@@ -192,8 +193,8 @@ cover. Bench runs are named by their ``+test`` value.
        a 2.0% share, while a lane's own drop of about 0.15% used little of
        its 1.0%.
      - medium
-     - The limit is split 2.6% top and 0.4% lane, and several feed points
-       stand under each bump pad.
+     - The limit was split 2.6% top and 0.4% lane, and several feed points
+       stand under each bump pad. Revision 12a sets 1.8% top and 1.2% lane.
      - ``signoff`` ir at both levels and the summed-drop script: 0.86% in
        the lane against its revised share of 1.2% (run lane_signoff_5),
        1.20% at the top (run top_signoff_3), 2.03% summed; the final
@@ -335,8 +336,8 @@ listed below. No target of the specification was eased.
      - clock table at SS and FF after each closure run; three recorded
        attempts before a miss is listed
 
-A further review had only the requirements, the plan and the measured
-figures, and read the revisions above. Its findings and their resolution
+A further review, on the requirements, the plan and the measured figures
+alone, read the revisions above. Its findings and their resolution
 are listed below.
 
 .. list-table::

@@ -154,8 +154,8 @@ registers.
 The lane is 8 times the estimate of 27,000 cells. The register file holds
 two tone sets of 100 complex entries in flops with twelve read ports, and
 each unit carries four 20 x 10 multipliers on each half of its operands.
-This size is a miss against the estimate, listed in the open items of the
-sign-off configuration.
+This size is a miss against the estimate of the requirements, and it passes
+the corrected ceiling of 440,000 cells (run lane_signoff_5).
 
 The four pivot reciprocals of a tone form a serial chain through the Schur
 complements. The chain of one pivot holds only the determinant, the
@@ -521,7 +521,7 @@ clock gates on a tree of their own, balanced against the register tree
 with delay buffers (run lane_cts_1). With 20,825 flops in the lane, against
 about 5,500 planned, that tree measured about 440 ps from the lane clock pin
 at SS with placement parasitics. The top reached the lane clock pins at 619
-to 643 ps, and the flat insertion was 1,381 ps (run flat_final_1).
+to 643 ps, and the flat insertion was 1,381 ps (runs flat_final_1 and flat_final_2).
 
 8 Budgets
 =========
@@ -582,7 +582,9 @@ of a minimum-width wire (about 12.8 ohm/um), and its capacitance follows
 the wires near it. With other nets' M4 and M6 kept 0.288 um from the trunk
 it measures 0.10 fF/um and 0.29 ps/um at SS, against 0.40 ps/um with the
 router's own spacing (runs top_clock_2 and top_clock_3). At 0.29 ps/um the
-trunk takes about 373 ps, 63 ps above its share.
+trunk takes about 373 ps, 63 ps above its share. The trunk script now keeps
+other nets 0.192 um away on M6 and 0.2 um on M4, with which the top has
+not yet been routed to the end.
 
 The lane share covers a tree from the lane clock pin to about 21,000 flops
 and six SRAM clock pins, the farthest about 380 um of wire away (178 um

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   lane_grt_12.rst -- global route of the frozen lane with a bounded repair
+   lane_grt_12.rst -- global route and bounded repair of the frozen lane
    ===========================================================================
 
 =======================================================
@@ -10,7 +10,7 @@ Run lane_grt_12: frozen lane, global route and repair
 Run lane_grt_11 routed the tree database of run lane_grt_9 with
 resistance-aware layer assignment and then repaired setup over every failing
 endpoint. After about 3,000 rounds the worst slack stood at -54.4 ps, and
-the repair was still running 2.5 hours in when it was stopped, so no
+the repair was still running 2.5 hours after the route when it was stopped, so no
 database was written. The repair's progress on the worst slack depends on
 its rounds, not on how many endpoints each pass covers, so the repair at the
 global route now works on the worst 5% of the failing endpoints
@@ -45,7 +45,7 @@ Setup TNS after setup repair      -31.3 ns (stopped)  -24.1 ns
 Failing endpoints                 1,768 (stopped)     1,126
 Setup after hold repair           not reached         -55.7 ps
 Hold buffers of the stage         not reached         456
-Stage time                        stopped at 3 h      1 h 30 min (7.6 GB)
+Stage time                        stopped after 3 h   1 h 30 min (7.6 GB)
 ================================  ==================  ==================
 
 The setup repair took 32 minutes. Of its 4,546 resized cells 4,239 were
@@ -57,6 +57,6 @@ routes after each repair left no overflow.
 2 Not checked
 =============
 
-The threshold-voltage share after the repair was not counted; the sign-off
-of the routed lane counts it. Hold was read only from the repair's own
+The threshold-voltage share after the repair was not counted. The
+sign-off of the routed lane counts it. Hold was read only from the repair's own
 lines.

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   top_clock_3.rst -- trunk kept clear of M4 and M6 wires of other nets
+   top_clock_3.rst -- trunk keep-out for other nets' M4 and M6
    ===========================================================================
 
 ==========================================================
