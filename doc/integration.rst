@@ -402,7 +402,7 @@ hold arc, and that of a lane output from the top's capture register back
 through the spine.
 
 The table below is taken from run budgets_1, which ran ``make budgets`` on
-the top of run top_route_5 and the lane views of run lane_route_4 (29 s,
+the top of run top_route_5 and the lane views of run lane_route_4 (30 s,
 0.9 GB). It gives setup at SS and hold at FF, the corners at which each
 check is tightest.
 
@@ -452,7 +452,7 @@ measured figures are listed below.
 Share                                           Budget    Measured at SS             Run
 ==============================================  ========  =========================  ==================
 Top, ``clk`` pin to lane clock pin              355 ps    619.5 to 642.6 ps          flat_final_2
-Top, scripted trunk (not of record)             355 ps    554 to 573 ps              top_clock_2
+Top, scripted trunk with keep-out               355 ps    405 to 410 ps              top_clock_3
 Lane, lane clock pin to register or SRAM        230 ps    391.7 to 738.4 ps          flat_final_2
 Lane, hub tree of the frozen RTL (placed)       230 ps    308 to 396 ps              lane_grt_9
 Margin                                          10 ps
@@ -464,8 +464,10 @@ Skew, every register and SRAM clock pin         100 ps    506.0 ps (FF 584.2)   
 The top's share is the sum of the trunk (310 ps) and the tap (45 ps) of the
 plan. The lane figures of run flat_final_2 are the earliest and latest
 register of each lane less that lane's clock pin, on the tree that the tree
-builder arranged in the routed lane. The hub tree of run lane_grt_9 has not
-been routed, and its figure uses placement parasitics. Every figure is an
+builder arranged in the routed lane. The hub tree of run lane_grt_9 was routed
+globally in run lane_grt_12, but its detailed route was stopped (run
+lane_drt_5), so its figure uses placement parasitics. The trunk of run
+top_clock_3 was timed on a route that kept 85 markers. Every figure is an
 estimate.
 
 8.4 Static IR drop
@@ -593,9 +595,11 @@ The items below were not run or not judged.
 * The top's mutant analysis leaves out its equivalence proofs, which need
   more memory than the machine has. The mutant bars are met without them.
 * The later databases have no sign-off. Run lane_eco_1 wrote no routed
-  database, run lane_grt_11 stopped in its repair, runs top_route_7 and
-  top_clock_2 have no DRC, and the DRC of the GDS of run top_clock_1 was
-  stopped after 95 minutes without a result. The databases of record stay
+  database, run lane_grt_12 ended at the global route, and the detailed
+  route of run lane_drt_5 was stopped. Runs top_route_7 and top_clock_2
+  have no DRC, the route of run top_clock_3 kept 85 markers, run
+  top_route_8 is a trial kept off the main line, and the DRC of the GDS of
+  run top_clock_1 was stopped after 95 minutes without a result. The databases of record stay
   those of runs lane_route_4 and top_route_5.
 
 11 Open items
@@ -609,16 +613,18 @@ Item                        Figure                                              
 ==========================  ==========================================================================  ===================
 Lane slack                  setup -764.3 ps at SS (6,136 endpoints, 733.3 ns in all), hold -245.7 ps    lane_signoff_2
                             on scan shift paths, pulse width -276.9 ps on 62 gated store clock pins
-Lane slack, frozen RTL      -54.4 ps after setup repair at the global route's estimate, not routed      lane_grt_11
+Lane slack, frozen RTL      -55.7 ps after the repair at the global route's estimate, detailed route    lane_grt_12
+                            stopped                                                                     lane_drt_5
 Lane electrical             4,270 pins over the slew limit at SS (worst 2.20 ns), 20 over               lane_signoff_2
                             capacitance, ``scan_out[0]`` to ``[3]`` without a port buffer
 Lane rtl                    8,473 of 20,987 registers' next states differ from the RTL, with 2,148      lane_signoff_2
-                            RTL and 1,237 netlist registers unpaired, units alone pass                   lane_rtl_1
+                            RTL and 1,237 netlist registers unpaired, units alone pass                  lane_rtl_1
 Lane clocks                 clock slew 661.8 ps at TT on 267 gated store clock pins                     lane_signoff_2
 Top slack                   setup -483.2 ps at SS (408 of 5,012 endpoints), output -39.0 ps at          top_signoff_3
                             ``wgt_data[142]``, hold -39.5 ps at SS and -186.7 ps at FF
-Top slack, scripted trunk   setup -394.9 ps at SS at the cloned dispatcher gate enables, which need     top_clock_2
-                            an RTL change, hold -26.0 ps at SS
+Top slack, scripted trunk   setup -394.9 ps at SS at the cloned dispatcher gate enables and hold        top_clock_2
+                            -26.0 ps at SS. With the loads on the ungated clock -156.2 ps, but TNS      top_route_8
+                            doubled and hold -94.6 ps at FF, not taken
 Top electrical              145 pins over the slew limit at SS (worst 3.06 ns at ``_8207_/A``),         top_signoff_3
                             ``scan_out[35]`` without a port buffer
 Top clocks                  port-register skew 90.9 ps against 41.7 ps, clock slew 201.5 ps at TT       top_signoff_3
@@ -635,6 +641,7 @@ Top views                   no arcs on the AXI4-Lite ports and ``irq``, ``clk`` 
 ==========================  ==========================================================================  ===================
 
 The lane is about eight times its first estimate, and the clock insertion
-of both levels together is more than twice its budget. The work still open
-includes the RTL change of the dispatcher's gate enables, a routed lane of
-the frozen RTL and a routed top whose trunk keeps its width rule.
+of both levels together is about 2.3 times its budget. The work still open
+includes a dispatcher change that raises neither the TNS nor the FF hold
+(run top_route_8), the detailed route of the frozen lane (run lane_drt_5)
+and a clean top route with the trunk keep-out (run top_clock_3).
