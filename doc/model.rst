@@ -85,7 +85,7 @@ infinity.
 ------------------------
 
 A pivot block [[a, b], [b*, c]] (V format) is accepted when
-a >= 1/16 LSB, c >= 1/16 LSB and the determinant det = ac - |b|^2 is at
+a >= 1/16 LSB, c >= 1/16 LSB and the determinant ``det = ac - |b|^2`` is at
 least the floor max(ac / 256, 2^-16), where ac uses the clamped diagonals.
 Otherwise a diagonal below 1/16 LSB is raised to 1/16 LSB and a determinant
 below the floor is raised to the floor. A clamped pivot block is still
@@ -112,7 +112,7 @@ about 2^-8. One Newton-Raphson step gives
 accurate to about 2^-16. The RTL forms the step as 2 y0 - m y0^2, with y0^2
 from a second table, so that it takes one product instead of two in series.
 The result is the same integer. The adjugate [[c, -b], [-b*, a]] is
-normalized by the bit length s of a | c | |b re| | |b im| (one's-complement
+normalized by the bit length s of ``a | c | |b_re| | |b_im|`` (one's-complement
 magnitudes), so that its largest component has its leading one at bit 18.
 The pivot inverse is then
 
@@ -141,8 +141,8 @@ Cycle  Work
 =====  ===================================================================
 c0     capture a, b, c (block 0 from the Gram entries, later blocks from
        the write-back registers of units 0, 1 and 2)
-c1     diagonal clamp, adjugate bit length, partial products of |b|^2
-c2     partial products of ac, sum |b|^2, normalized adjugate
+c1     diagonal clamp, adjugate bit length, partial products of ``|b|^2``
+c2     partial products of ac, sum ``|b|^2``, normalized adjugate
 c3     determinant and floor
 c4     determinant clamp, bit length L
 c5     mantissa, f and U shift, seed and seed square
