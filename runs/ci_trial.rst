@@ -3,9 +3,9 @@
    ci_trial.rst -- trials of make test in clean clones
    ===========================================================================
 
-=======================================
+========================================
 Runs ci_trial: make test in clean clones
-=======================================
+========================================
 
 ``make test`` was run in fresh clones with an empty home folder, as CI runs
 it, to find what the checkout alone does not show.

@@ -24,7 +24,7 @@ Item                            SRAM pins on register   stock tree              
                                 tree (flow hook)                                of 40 within 60 um
 ==============================  ======================  ======================  ======================
 SRAM clock arrival              389 to 572 ps           442 to 565 ps           442 to 565 ps
-Register arrival p5 / p50 / p95 not read / 474 mean     499 / 515 / 534 ps      503 / 525 / 538 ps
+Register arrival p5/p50/p95     not read / 474 mean     499 / 515 / 534 ps      503 / 525 / 538 ps
 Register arrival min / max      389 / 632 ps            424 / 646 ps            419 / 572 ps
 Hold at SRAM data pins          -177 ps                 -47 ps                  not read
 ==============================  ======================  ======================  ======================

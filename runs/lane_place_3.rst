@@ -50,11 +50,11 @@ regenerated. The changes widen the stages instead.
   each product, accumulator word and load term. The accumulator words join
   the tree after its first level. The resolve and round stages read their
   own copies of the accumulator select and the output shift.
-* The pivot unit leaves a*c, -|b|^2, m y0^2, y * adjugate (with the rounding
-  constant) and, in run 3b, the parts of |b|^2 as sum and carry words. The
+* The pivot unit leaves a*c, ``-|b|^2``, m y0^2, y * adjugate (with the rounding
+  constant) and, in run 3b, the parts of ``|b|^2`` as sum and carry words. The
   reciprocal is registered once for each entry of N. The saturation of N is
   decided for both carries into its top bits.
-* Run 3b adds the carry-save parts of |b|^2 (squares of the one's-complement
+* Run 3b adds the carry-save parts of ``|b|^2`` (squares of the one's-complement
   magnitude) and a copy of the length for the seed index.
 
 Results are bit-exact with the model. A random comparison of the old and new

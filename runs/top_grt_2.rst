@@ -16,18 +16,18 @@ Results
 
 The figures are compared with run top_grt_1 below.
 
-==============================  ===============  ===============
-Item                            top_grt_1        top_grt_2
-==============================  ===============  ===============
-Top cells, synthesized          5,204            6,085
-Global placement iterations     about 5,000      298
-Setup WNS at placement          -836 ps          -102 ps
-Setup TNS at placement          -24.7 ns         -1.27 ns
-Failing endpoints               118              37
-Global route overflow           238,647          12,126
-Overflow on M2 / M3 / M4        147,301 / 58,323 / 25,217   7,115 / 1,735 / 2,469
-Nets across the spine, column 1 623              548
-==============================  ===============  ===============
+===============================  =========================  =====================
+Item                             top_grt_1                  top_grt_2
+===============================  =========================  =====================
+Top cells, synthesized           5,204                      6,085
+Global placement iterations      about 5,000                298
+Setup WNS at placement           -836 ps                    -102 ps
+Setup TNS at placement           -24.7 ns                   -1.27 ns
+Failing endpoints                118                        37
+Global route overflow            238,647                    12,126
+Overflow on M2 / M3 / M4         147,301 / 58,323 / 25,217  7,115 / 1,735 / 2,469
+Nets across the spine, column 1  623                        548
+===============================  =========================  =====================
 
 The tool's own lines:
 

@@ -3,9 +3,9 @@
    top_grt_3.rst -- top with the Gram and weight pins grouped
    ===========================================================================
 
-=======================================================
+========================================================
 Run top_grt_3: top with the Gram and weight pins grouped
-=======================================================
+========================================================
 
 The top was rebuilt with ``make top-grt`` at commit 9456ab4, which groups
 the Gram pins within 40 um and the weight pins within 60 um of the centre

@@ -3,9 +3,9 @@
    top_grt_7.rst -- top with grouped link pins and the re-pipelined lane
    ===========================================================================
 
-===============================================================
+=================================================================
 Run top_grt_7: grouped link pins with the re-pipelined lane views
-===============================================================
+=================================================================
 
 The settings of run top_grt_6 with the Gram pins grouped within 40 um and
 the weight pins within 60 um of the centre channel, as in run top_grt_3,
