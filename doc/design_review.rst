@@ -11,17 +11,16 @@ Iliamna-MINV Design Review
 ========
 
 The plan was reviewed before design work against the requirements and the
-plan alone. The review worked concrete cases through it step by
-step: areas and pin counts against the floorplan, timing budgets across the
-boundaries and corners, the clock and power plans, and the hazards of the
-design itself. A fault was reported only with a case that shows it. The plan
-was then fixed, and the Iliamna-MINV Design Plan carries every fix. Finding
-13 was found later, during the design of the lane store, findings 14 to
-17 in a second review of the plan by reading alone, finding 18 by reading
-the reset logic while the testbench was revised, and finding 19 in the
-lane's first global route. They were handled in the
-same way. The second review also restated finding 13 as a case, which the
-design already handled.
+plan alone. The review worked concrete cases through it step by step: areas
+and pin counts against the floorplan, timing budgets across the boundaries
+and corners, the clock and power plans, and the hazards of the design
+itself. A fault was reported only with a case that shows it. The plan was
+then fixed, and the Iliamna-MINV Design Plan carries every fix. Finding 13
+was found later, during the design of the lane store. Findings 14 to 17 came
+from a second review of the plan by reading alone, finding 18 from reading
+the reset logic while the testbench was revised, and finding 19 from the
+lane's first global route. They were handled in the same way. The second review also
+restated finding 13 as a case, which the design already handled.
 
 A finding is fixed when the plan and the design carry its fix and the test
 or run that covers it is named. Its result stands in the run records. An
@@ -55,8 +54,9 @@ cover. Bench runs are named by their ``+test`` value.
        reduced cost. ``MAC_UNITS`` is the smallest value from 3 to 6 that
        holds 64 cycles per tone with the Gram load, the pack and two cycles
        of store-grant delay, and the lane size follows from it.
-     - operation count and schedule of the Iliamna-MINV Reference Model;
-       bench ``workload`` (``FIGURE tone_cycles``, ``FIGURE update_cycles``)
+     - operation count and schedule of the Iliamna-MINV Reference Model,
+       and bench ``workload`` (``FIGURE tone_cycles``, ``FIGURE
+       update_cycles``)
      - fixed
    * - 2
      - A credit covered only the assembly register. With back-to-back
@@ -74,9 +74,9 @@ cover. Bench runs are named by their ``+test`` value.
      - high
      - The arbiter, whose sources are all registers, drives the macro pins
        directly. Finding 15 removes a further stage.
-     - bench ``weights`` (fixed latency of 8 cycles from every lane); lane
-       placement and top placement timing of the request and response
-       paths at SS
+     - bench ``weights`` (fixed latency of 8 cycles from every lane), and
+       the timing of the request and response paths at SS in the lane and
+       top placements
      - fixed
    * - 4
      - ``wgt_ready_tone`` was set by a write-back and cleared only by the
@@ -97,8 +97,8 @@ cover. Bench runs are named by their ``+test`` value.
        finding 18 replaces that with a divider that always runs. The AXI
        handshake outputs and ``irq`` are forced low by the asserted AXI
        reset. The minimum reset lengths are given in ``clk`` cycles.
-     - bench ``resets``, ``reset_min`` and ``reset_cdc``; four-state reset
-       simulation
+     - bench ``resets``, ``reset_min`` and ``reset_cdc``, and the
+       four-state reset simulation
      - fixed
    * - 6
      - In shift the divider became a scan flop, so ``aclk`` followed the
@@ -108,8 +108,8 @@ cover. Bench runs are named by their ``+test`` value.
      - The divider stays off the chains and divides in shift. The ``aclk``
        registers have a chain and ports of their own, and no chain changes
        clock.
-     - scan shift simulation through every chain; floorplan and scan target
-       script (one clock per chain)
+     - scan shift simulation through every chain, and the floorplan and
+       scan target script (one clock per chain)
      - fixed
    * - 7
      - With slots taken in numeric order, a ``gram_sof`` after Gram 500 or
@@ -131,7 +131,7 @@ cover. Bench runs are named by their ``+test`` value.
        determinant are positive and the determinant is above a floor
        relative to the diagonals. Failing terms are clamped to that floor
        and counted.
-     - pivot cases of the Iliamna-MINV Reference Model; bench
+     - pivot cases of the Iliamna-MINV Reference Model and bench
        ``degenerate``
      - fixed
    * - 9
@@ -145,10 +145,15 @@ cover. Bench runs are named by their ``+test`` value.
        about 100 um of its clock pin. The column results are kept as nets,
        since synthesis had merged the chain into one OR at the inner
        column.
-     - top global route, runs top_grt_1 to top_grt_9: the overflow fell from
-       238,647 to 1,973, with the lane pins spread over about 100 um on
-       each side of the clock pin and the spine's cells at a density of
-       0.35; the rest lies at the centre channel and the dispatcher
+     - Top global route. The overflow fell from 238,647 to 1,973 with the
+       lane pins spread over about 100 um on each side of the clock pin
+       and the spine's cells at a density of 0.35, and the rest lay at the
+       centre channel and the dispatcher (runs top_grt_1 to top_grt_9).
+       The global route of run top_route_5 had an overflow of 1,370, and
+       its detailed route ended with no violation, but the global route
+       took the trunk's width rule off six trunk nets to clear congestion.
+       With other nets kept 0.288 um from the trunk, the overflow rose to
+       3,363 and the detailed route kept 85 markers (run top_clock_3).
      - open
    * - 10
      - The farthest column tap is 735 um from the west clock pin. At about
@@ -160,16 +165,16 @@ cover. Bench runs are named by their ``+test`` value.
        buffers. The insertion is split 320 ps top, 260 ps lane and 15 ps
        margin. Revision 10a replaces the split with 310 ps trunk, 45 ps tap,
        230 ps lane and 10 ps margin, with SLVT repeaters.
-     - clock table (flat insertion and spread per instance at SS and FF);
-       the routed top of run top_route_3 reaches the lane pins at 749 to
-       885 ps at SS, the trunk detoured by the spine's congestion, and the
-       lane's own tree takes about 400 ps (runs lane_cts_2, lane_tree_3);
-       with the trunk routed alone at its width, the lane pins are reached
-       at 572 to 593 ps and then 554 to 573 ps (runs top_clock_1 and
-       top_clock_2), and at 405 to 410 ps with other nets kept clear of
-       the trunk on a route with 85 markers (run top_clock_3); the lane's
-       hub tree takes
-       308 to 396 ps (run lane_grt_9)
+     - Clock table (flat insertion and spread per instance at SS and FF).
+       The routed top of run top_route_3 reaches the lane pins at 749 to
+       885 ps at SS, with the trunk detoured by the spine's congestion,
+       and the lane's own tree takes about 400 ps (runs lane_cts_2 and
+       lane_tree_3). With the trunk routed alone at its width, the lane
+       pins are reached at 572 to 593 ps and then 554 to 573 ps (runs
+       top_clock_1 and top_clock_2), and at 405 to 410 ps with other nets
+       kept clear of the trunk on a route with 85 markers (run
+       top_clock_3). The lane's hub tree takes 308 to 396 ps (run
+       lane_grt_9).
      - open
    * - 11
      - The 828 SRAM inputs of a lane, each needing about 50 ps of hold,
@@ -179,13 +184,15 @@ cover. Bench runs are named by their ``+test`` value.
      - The SRAM clock pins are taken one buffer level above the wrapper
        registers, so they arrive early. The lane size includes the hold
        repair.
-     - hold-buffer area script at both levels: 2.69% of the lane's cell
-       area after its first tree (run lane_cts_1); 15,128 hold buffers
-       after the lane's third tree (run lane_cts_3) and 3,105 at the top
-       (run top_route_3); 2.66% of the routed lane (run lane_route_4); with
-       the scan chains reordered by tree leaf and the hub tree, 6,645 hold
-       buffers in the frozen lane (run lane_grt_9); 14.09% at the top (run
-       top_clock_1)
+     - Hold-buffer area script at both levels. The lane had 2.69% of its
+       cell area after its first tree (run lane_cts_1), 15,128 hold
+       buffers after its third tree (run lane_cts_3) and 2.66% when routed
+       (run lane_route_4). With the scan chains reordered by tree leaf and
+       the hub tree, the frozen lane has 6,645 hold buffers (run
+       lane_grt_9). The top had 3,105 hold buffers (run top_route_3) and
+       16.08% of its cell area when routed (run top_signoff_3), and has
+       14.58% with the scripted trunk, without a GDS (runs top_clock_2 and
+       top_clock_3).
      - open
    * - 12
      - 48 SRAMs at 3 mW and the clocks of about 46,000 flops over
@@ -195,10 +202,10 @@ cover. Bench runs are named by their ``+test`` value.
      - medium
      - The limit was split 2.6% top and 0.4% lane, and several feed points
        stand under each bump pad. Revision 12a sets 1.8% top and 1.2% lane.
-     - ``signoff`` ir at both levels and the summed-drop script: 0.86% in
-       the lane against its revised share of 1.2% (run lane_signoff_5),
-       1.20% at the top (run top_signoff_3), 2.03% summed; the final
-       databases are still to come
+     - ``signoff`` ir at both levels and the summed-drop script. The lane
+       reads 0.86% against its revised share of 1.2% (run lane_signoff_5),
+       the top 1.20% (run top_signoff_3) and the sum 2.03%. The final
+       databases are still to come.
      - open
    * - 13
      - With "read by the sequencer" as the only condition for accepting a
@@ -273,9 +280,9 @@ cover. Bench runs are named by their ``+test`` value.
      - The divider runs whenever ``clk`` runs, through both resets. It
        replaces the hold of finding 5.
      - bench ``reset_min`` and ``resets`` (``aclk_phase`` toggles in every
-       reset state); sign-off's gate-level simulation of the synthesized
-       top from three random start states and from all ones (run
-       top_route_3)
+       reset state), and sign-off's gate-level simulation of the
+       synthesized top from three random start states and from all ones
+       (run top_route_3)
      - fixed
    * - 19
      - The lane's three SRAM pairs stood apart along the south edge, each
@@ -288,8 +295,8 @@ cover. Bench runs are named by their ``+test`` value.
        on the south edge, each pair still facing across its pin channel,
        so the logic either side joins through the band above the row. The
        Iliamna-MINV Design Plan gives the new arrangement in section 6.1.
-     - lane global route: overflow 5 after 30 rounds (run lane_grt_2) and
-       0 (run lane_grt_3)
+     - lane global route, with an overflow of 5 after 30 rounds (run
+       lane_grt_2) and 0 (run lane_grt_3)
      - fixed
 
 3 Revisions after the first full pass
@@ -309,9 +316,11 @@ listed below. No target of the specification was eased.
      - Cover
    * - 12a
      - Finding 12 estimated 2.2% of drop at the top and 0.15% in a lane.
-       The pass measured 1.20% at the top (run top_route_5) and 0.86% in
-       a lane at a cluster of clock buffers (run lane_route_4), 2.03%
-       summed on VSS. The lane failed its share of 0.4% while the sum held.
+       The pass measured 1.20% at the top (run top_signoff_3, on the top
+       of run top_route_5) and 0.86% in a lane at a cluster of clock
+       buffers (run lane_signoff_2, on the lane of run lane_route_4). The
+       sum was 2.03% on VSS. The lane failed its share of 0.4% while the
+       sum held.
      - The limit is split 1.8% top and 1.2% lane, still 3% in all.
      - ``signoff`` ir at both levels and the summed-drop script on the
        final databases
@@ -323,18 +332,18 @@ listed below. No target of the specification was eased.
      - The planned lane size is 220,000 cells and the ceiling twice that.
        Both outlines are fixed at RTL freeze as constants, no longer
        derived from each synthesis, and each level's die area is bounded.
-     - ``signoff`` size and the die-area goals at both levels; the
+     - ``signoff`` size and the die-area goals at both levels, and the
        floorplan script's outline items
    * - 10a
      - On the 1,478 um strip the top reached the lane clock pins at 619 to
        643 ps at SS. Flat insertion was 1,381 ps and the spread 506 ps
-       (run flat_final_1).
+       (runs flat_final_1 and flat_final_2).
      - The flat targets stand. The trunk becomes a scripted buffered tree
        with equal wire to each tap and no balancing chain on the trunk,
        the divider is clocked from the column 0 tap's branch, and the
        insertion split is derived again for the real strip.
-     - clock table at SS and FF after each closure run; three recorded
-       attempts before a miss is listed
+     - clock table at SS and FF after each closure run, with three
+       recorded attempts before a miss is listed
 
 A further review, on the requirements, the plan and the measured figures
 alone, read the revisions above. Its findings and their resolution
@@ -360,11 +369,11 @@ are listed below.
        tracks. The target stands with three recorded attempts, and a
        smaller lane, from the area recovery after release 1.0, is the
        lever that remains.
-     - clock table at SS and FF after each attempt: the lane pins at
-       572 to 593, 554 to 573 and 405 to 410 ps at SS (runs top_clock_1 to
-       top_clock_3); the extraction gives the wide trunk a minimum-width
-       resistance, and its best figure is 0.29 ps/um; open after three
-       attempts
+     - Clock table at SS and FF after each attempt. The lane pins are
+       reached at 572 to 593, 554 to 573 and 405 to 410 ps at SS (runs
+       top_clock_1 to top_clock_3). The extraction gives the wide trunk a
+       minimum-width resistance, and its best figure is 0.29 ps/um. The
+       finding is open after three attempts.
    * - R2
      - A divider and west-end ``clk`` registers clocked near the pin arrive
        at about 90 ps against lane registers at 585 ps or later, a spread
@@ -375,7 +384,7 @@ are listed below.
        0 tap's branch. Delay stages are allowed on branches but not on the
        trunk, and the divider's clock is taken early enough for ``aclk``
        to meet its ``clk`` partners.
-     - clock table; flat setup and hold across ``aclk`` and ``clk``
+     - clock table, and flat setup and hold across ``aclk`` and ``clk``
    * - R3
      - With the ceiling at twice the measured count, a lane of up to
        660,000 synthesized cells passes the size check, and the unit count
@@ -385,4 +394,4 @@ are listed below.
        so the planned size is corrected as the specification allows. The
        Iliamna-MINV Design Plan states the size by unit and its causes in
        section 2.2, and area recovery is the first work after release 1.0.
-     - ``signoff`` size at the lane; the plan's size table
+     - ``signoff`` size at the lane and the plan's size table

@@ -36,10 +36,11 @@ are driven on the rising edge of the clock given.
 ============================  =====  ======  =====  ==============================================
 Port                          Dir    Width   Clock  Function
 ============================  =====  ======  =====  ==============================================
-``clk``                       in     1       --     core clock, 1.2 GHz
+``clk``                       in     1       \-     core clock, 1.2 GHz
 ``rst_n``                     in     1       async  core reset, active low
 ``axi_rst_n``                 in     1       async  AXI4-Lite reset, active low
-``aclk_phase``                out    1       clk    high in the ``clk`` cycle that ends on a rising edge of ``aclk``
+``aclk_phase``                out    1       clk    high in the ``clk`` cycle that ends on a
+                                                     rising edge of ``aclk``
 ``gram_valid``                in     1       clk    Gram beat valid
 ``gram_ready``                out    1       clk    Gram beat accepted when both are high
 ``gram_data``                 in     96      clk    Gram beat
@@ -50,7 +51,8 @@ Port                          Dir    Width   Clock  Function
 ``wgt_valid``                 out    1       clk    weight beat valid
 ``wgt_data``                  out    192     clk    weight beat
 ``wgt_last``                  out    1       clk    fourth beat of a response
-``wgt_ready_tone``            out    1       clk    the slot holds the inverse of the current update
+``wgt_ready_tone``            out    1       clk    the slot holds the inverse of the current
+                                                     update
 ``s_axi_awvalid``             in     1       aclk   AXI4-Lite write address channel
 ``s_axi_awready``             out    1       aclk
 ``s_axi_awaddr``              in     12      aclk
@@ -70,7 +72,7 @@ Port                          Dir    Width   Clock  Function
 ``s_axi_rresp``               out    2       aclk
 ``irq``                       out    1       aclk   update done or error, level
 ``scan_en``                   in     1       clk    scan shift enable
-``test_mode``                 in     1       --     test mode, static
+``test_mode``                 in     1       \-     test mode, static
 ``scan_in``                   in     36      clk    scan chain inputs (chain 35 on ``aclk``)
 ``scan_out``                  out    36      clk    scan chain outputs (chain 35 on ``aclk``)
 ============================  =====  ======  =====  ==============================================
@@ -93,22 +95,23 @@ Port                   Dir    Width   Function
 =====================  =====  ======  ==========================================================
 ``clk``                in     1       core clock
 ``rst_n``              in     1       synchronous reset, active low, from the top's reset stages
-``ctl_clear``          in     1       one-cycle pulse: clear the saturation counter
+``ctl_clear``          in     1       one-cycle pulse that clears the saturation counter
 ``gram_valid``         in     1       Gram beat for this lane
 ``gram_beat``          in     3       beat index within the Gram, 0 to 7
 ``gram_data``          in     96      Gram beat
 ``gram_slot``          in     8       slot that the Gram is written to, valid with beat 0
 ``gram_parity``        in     1       update parity of the Gram, valid with beat 0
-``gram_sof``           in     1       one-cycle pulse: an update has started, see 5.3
-``gram_credit``        out    1       one-cycle pulse: the assembly register is free again
+``gram_sof``           in     1       one-cycle pulse at the start of an update (section 5.3)
+``gram_credit``        out    1       one-cycle pulse when the assembly register is free again
 ``wreq_valid``         in     1       weight request for this lane
 ``wreq_slot``          in     8       slot to read
 ``wgt_valid``          out    1       weight beat valid (all outputs below are 0 when it is low)
 ``wgt_data``           out    192     weight beat
 ``wgt_last``           out    1       fourth beat
-``wgt_ready_tone``     out    1       slot state at the read, see 5.3
+``wgt_ready_tone``     out    1       slot state at the read (section 5.3)
 ``sts_idle``           out    1       no Gram queued, assembled or in the pipeline
-``sts_done``           out    1       one-cycle pulse: an inverse of a current Gram was written to the store
+``sts_done``           out    1       one-cycle pulse when an inverse of a current Gram is
+                                      written to the store
 ``sts_done_parity``    out    1       update parity of that inverse
 ``sts_sat_count``      out    16      saturation counter, saturating at 65535
 ``scan_en``            in     1       scan shift enable
@@ -128,15 +131,15 @@ matrix value of entry (i, j) is its mantissa times 2 to the power of the
 exponent. Only the upper triangle is held, since both matrices are Hermitian.
 The fields of the word are given below.
 
-==================  ============================================================
+==================  ================================================================
 Bits                Field
-==================  ============================================================
+==================  ================================================================
 24n+11 : 24n        real part of off-diagonal entry n, two's complement, n = 0 to 27
 24n+23 : 24n+12     imaginary part of off-diagonal entry n, two's complement
 671 : 0             the 28 off-diagonal entries
 682+11i : 672+11i   diagonal entry i (i = 0 to 7), unsigned
 767 : 760           exponent, two's complement
-==================  ============================================================
+==================  ================================================================
 
 Off-diagonal entries are numbered row by row along the upper triangle:
 n = 0 is (0,1), n = 6 is (0,7), n = 7 is (1,2) and n = 27 is (6,7). Entry
@@ -183,18 +186,18 @@ The cases below are handled as stated.
   a partial drop. Such a Gram counts once, as excess.
 
 Grams of earlier updates that are still queued or being inverted when an
-update starts are completed and written back, but they are stale: their
-inverses never set the slot state (5.3) and do not count towards the new
-update's completion (6.4).
+update starts are completed and written back, but they are stale. Their
+inverses do not set the slot state (section 5.3) and do not count towards
+the new update's completion (section 6.4).
 
 4.3 Flow control
 ----------------
 
 Beats are taken into a two-entry buffer at the north pins. ``gram_ready`` is
 driven by a register and is high when the second entry of the buffer is
-free, so no transferred beat is lost for want of space. ``gram_ready`` is low while the core is in reset and
-rises no later than 16 ``clk`` cycles after the release of ``rst_n``
-(section 7).
+free, so no transferred beat is lost for want of space. ``gram_ready`` is
+low while the core is in reset and rises no later than 16 ``clk`` cycles
+after the release of ``rst_n`` (section 7).
 
 Beat 0 of Gram k waits in the buffer while the lane that Gram k is dealt to
 has no credit. The buffer takes one more beat, and ``gram_ready`` is then low
@@ -246,10 +249,10 @@ when the slot holds the inverse of a Gram of the current update.
 The clear is ordered exactly against the requests. A request transferred at
 the same edge as the ``gram_sof`` beat, or later, sees the clear, and a
 request transferred earlier does not. The lanes receive the start of the
-update on ``gram_sof`` two cycles after the beat is transferred, at least one
-cycle before any beat of the new update. Data returned with ``wgt_ready_tone`` low
-is a Gram, an inverse of an earlier update, or, for a slot never written
-since power-up, undefined.
+update on ``gram_sof`` two cycles after the beat is transferred, at least
+one cycle before any beat of the new update. Data returned with
+``wgt_ready_tone`` low is a Gram, an inverse of an earlier update, or, for a
+slot never written since power-up, undefined.
 
 5.4 Requests that meet a write
 ------------------------------
@@ -258,7 +261,7 @@ The store of a lane has one port and serves one access a cycle, in the order
 weight read, inverse write, sequencer read, Gram write. A weight read is
 always served in the cycle that it reaches the store. A weight read and a
 write of the same slot that reach the store in the same cycle return the old
-word and the old slot state; the write takes effect in the next free cycle.
+word and the old slot state. The write takes effect in the next free cycle.
 A weight read that reaches the store after the write returns the new word and
 state. A weight read reaches the store three cycles after the request is
 transferred at the top.
@@ -277,7 +280,7 @@ returns ``s_axi_rvalid`` in the cycle after its address is transferred. A read
 whose address is transferred at the same edge as a write takes effect returns
 the value from before the write. Bytes whose ``s_axi_wstrb`` bit is low are not
 written. The low two address bits are ignored. An address not in the map
-below gets ``SLVERR`` (2'b10), reads 0 and writes nothing; a mapped address
+below gets ``SLVERR`` (2'b10), reads 0 and writes nothing. A mapped address
 gets ``OKAY``.
 
 6.2 Register map
@@ -285,21 +288,28 @@ gets ``OKAY``.
 
 The registers are listed below. Bits not named read 0 and ignore writes.
 
-======  ================  ======  ============  ==================================================
+======  ================  ======  ============  ==============================================
 Offset  Name              Access  Reset         Fields
-======  ================  ======  ============  ==================================================
+======  ================  ======  ============  ==============================================
 0x000   ``ID``            RO      0x4D494E56    identification
-0x004   ``STATUS``        RO      --            [0] core in reset, [1] update in progress, [2] all lanes idle
-0x008   ``TONES``         RW      0x000007C8    [11:0] tone count, 1992 at reset; the field after byte strobes; above 2048 stores 2048, 0 drops every Gram
+0x004   ``STATUS``        RO      \-            [0] core in reset, [1] update in progress,
+                                                [2] all lanes idle
+0x008   ``TONES``         RW      0x000007C8    [11:0] tone count, 1992 at reset
 0x00C   ``IRQ_ENABLE``    RW      0x00000000    [0] done, [1] error
-0x010   ``IRQ_STATUS``    RW1C    0x00000000    [0] done, [1] error; a 1 written clears the bit
-0x014   ``DROP_COUNT``    RO      0x00000000    [15:0] partial Grams dropped, [31:16] excess Grams dropped, each saturating
+0x010   ``IRQ_STATUS``    RW1C    0x00000000    [0] done, [1] error
+0x014   ``DROP_COUNT``    RO      0x00000000    [15:0] partial Grams dropped, [31:16] excess
+                                                Grams dropped, each saturating
 0x018   ``UPDATE_COUNT``  RO      0x00000000    [15:0] updates done, wrapping
-0x01C   ``CLEAR``         WO      --            [0] 1 clears ``DROP_COUNT`` and every lane's saturation counter; reads 0
+0x01C   ``CLEAR``         WO      \-            [0] a 1 clears ``DROP_COUNT`` and every
+                                                lane's saturation counter
 0x020   ``SAT_COUNT0``    RO      0x00000000    [15:0] saturation counter of lane 0
-...     ...               ...     ...           one register a lane, 4 bytes apart
+\...    \...              \...    \...          one register a lane, 4 bytes apart
 0x03C   ``SAT_COUNT7``    RO      0x00000000    [15:0] saturation counter of lane 7
-======  ================  ======  ============  ==================================================
+======  ================  ======  ============  ==============================================
+
+A write of ``TONES`` is limited on the field that its byte strobes leave. A
+value above 2048 stores 2048, and 0 drops every Gram. A bit of
+``IRQ_STATUS`` is cleared by writing 1 to it, and ``CLEAR`` reads 0.
 
 ``STATUS[1]`` is set by the first beat of an update and cleared when the
 update is done. ``UPDATE_COUNT``, ``IRQ_STATUS`` and ``DROP_COUNT`` are
@@ -323,12 +333,13 @@ core reach the ``aclk`` registers within 16 ``clk`` cycles.
 -------------
 
 ``IRQ_STATUS.done`` is set when the number of inverses of current Grams
-written back since the update started reaches the ``clk`` copy of ``TONES``, at most 32 ``clk`` cycles after the last of
-them is written. ``IRQ_STATUS.error`` is set by each dropped Gram. ``irq``
-is high while any bit of ``IRQ_STATUS`` is set with its ``IRQ_ENABLE`` bit,
-and is driven by a register. A lane's saturation counter increments once for
-each tone in which at least one pivot block was clamped (Iliamna-MINV
-Reference Model, section on pivots).
+written back since the update started reaches the ``clk`` copy of ``TONES``,
+at most 32 ``clk`` cycles after the last of them is written.
+``IRQ_STATUS.error`` is set by each dropped Gram. ``irq`` is high while any
+bit of ``IRQ_STATUS`` is set with its ``IRQ_ENABLE`` bit, and is driven by a
+register. A lane's saturation counter increments once for each tone in which
+at least one pivot block was clamped (Iliamna-MINV Reference Model, section
+on pivots).
 
 7 Clocks and resets
 ===================
@@ -336,13 +347,13 @@ Reference Model, section on pivots).
 7.1 Clocks
 ----------
 
-``aclk`` is made from ``clk`` by a divide-by-two register that runs
-whenever ``clk`` runs, through both resets, so that the ``aclk`` registers
-take every reset on their own edges from any start state. In functional
-mode ``aclk_phase`` is 1 in the ``clk`` cycle before each rising edge of
-``aclk`` and 0 in the others. Its register is on a scan chain, so it carries scan data in shift.
-The SoC samples ``s_axi_`` ports and ``irq`` on ``aclk``, which it builds from
-``clk`` and ``aclk_phase``.
+``aclk`` is made from ``clk`` by a divide-by-two register that runs whenever
+``clk`` runs, through both resets, so that the ``aclk`` registers take every
+reset on their own edges from any start state. In functional mode
+``aclk_phase`` is 1 in the ``clk`` cycle before each rising edge of ``aclk``
+and 0 in the others. Its register is on a scan chain, so it carries scan
+data in shift. The SoC samples ``s_axi_`` ports and ``irq`` on ``aclk``,
+which it builds from ``clk`` and ``aclk_phase``.
 
 7.2 Resets
 ----------
@@ -350,32 +361,36 @@ The SoC samples ``s_axi_`` ports and ``irq`` on ``aclk``, which it builds from
 Each reset is asynchronous at its pin and passes a two-stage synchronizer
 into ``clk``, which runs in every mode, and one more register. Both its
 assertion and its release are synchronized, so a reset takes effect at the
-third or fourth ``clk`` edge after its pin changes. The ``aclk`` registers take the AXI4-Lite reset
-from its ``clk`` synchronizer through one ``aclk`` register. AXI4-Lite
-outputs are gated with that register, one ``aclk`` edge before the registers
-behind them are reset. Every register other than the synchronizers is reset
-synchronously. The effect of each reset is given below.
+third or fourth ``clk`` edge after its pin changes. The ``aclk`` registers
+take the AXI4-Lite reset from its ``clk`` synchronizer through one ``aclk``
+register. AXI4-Lite outputs are gated with that register, one ``aclk`` edge
+before the registers behind them are reset. Every register other than the
+synchronizers is reset synchronously. The effect of each reset is given
+below.
 
-==============  ======================================================================================
+==============  ================================================================
 Reset           Effect when asserted alone
-==============  ======================================================================================
-``rst_n``       the dispatcher, weight read path and lanes are reset; ``gram_ready`` and ``wreq_ready``
-                are low from the edge where the core enters reset, the third or fourth ``clk`` edge after
-                ``rst_n`` falls; transfers accepted before that edge are lost; responses stop within
-                10 cycles of the fall; the AXI4-Lite slave
-                stays up, reads ``STATUS[0]`` = 1 and keeps ``TONES`` and ``IRQ_ENABLE``
-``axi_rst_n``   the AXI4-Lite registers are reset on ``aclk``; ``s_axi_awready``,
-                ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` and ``irq``
-                are low within 6 ``clk`` cycles of the fall and stay low until the release;
-                a transfer accepted before then may be lost; the core keeps running with the
-                ``TONES`` value in its ``clk`` copy
-==============  ======================================================================================
+==============  ================================================================
+``rst_n``       The dispatcher, weight read path and lanes are reset.
+                ``gram_ready`` and ``wreq_ready`` are low from the edge where
+                the core enters reset, the third or fourth ``clk`` edge after
+                ``rst_n`` falls, and transfers accepted before that edge are
+                lost. Responses stop within 10 cycles of the fall. The
+                AXI4-Lite slave stays up, reads ``STATUS[0]`` = 1 and keeps
+                ``TONES`` and ``IRQ_ENABLE``.
+``axi_rst_n``   The AXI4-Lite registers are reset on ``aclk``.
+                ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+                ``s_axi_arready``, ``s_axi_rvalid`` and ``irq`` are low within
+                6 ``clk`` cycles of the fall and stay low until the release. A
+                transfer accepted before then may be lost. The core keeps
+                running with the ``TONES`` value in its ``clk`` copy.
+==============  ================================================================
 
-The minimum length of each reset is 16 ``clk`` cycles, alone or together.
-It covers the synchronizers (4 cycles), the registered stages that carry the
+The minimum length of each reset is 16 ``clk`` cycles, alone or together. It
+covers the synchronizers (4 cycles), the registered stages that carry the
 core reset to the lanes and through them (at most 7 cycles) and, for
-``axi_rst_n``, two ``aclk`` edges. Both resets must
-be asserted together at power-up.
+``axi_rst_n``, two ``aclk`` edges. Both resets must be asserted together at
+power-up.
 
 After ``rst_n`` is released, ``gram_ready`` and ``wreq_ready`` rise within 16
 cycles. After ``axi_rst_n`` is released, ``s_axi_awready``,
@@ -388,9 +403,9 @@ signal until it is accepted.
 
 ``test_mode`` bypasses the reset synchronizers, so that the resets follow
 their pins. ``scan_en`` opens every clock gate and selects the scan path of
-every scan register. The output registers are scan registers too, so
-while ``scan_en`` is high the ports carry scan data, also under reset. The
-divider is not on a chain and divides in scan shift, when ``clk`` runs at
-100 MHz and ``aclk`` at 50 MHz. Each chain holds
-registers of one clock only. The scan registers of the library have an
-inverted output only, so the data is inverted at every register of a chain.
+every scan register. The output registers are scan registers too, so while
+``scan_en`` is high the ports carry scan data, also under reset. The divider
+is not on a chain and divides in scan shift, when ``clk`` runs at 100 MHz
+and ``aclk`` at 50 MHz. Each chain holds registers of one clock only. The
+scan registers of the library have an inverted output only, so the data is
+inverted at every register of a chain.

@@ -16,7 +16,7 @@ matrix is split into four 2x2 blocks per row (block k holds rows 2k and
 2k+1). The factoring computes, row block by row block,
 
 * V(k,j) = G(k,j) - sum over m < k of U(m,k)^H V(m,j), for j >= k
-  (the Schur complement rows; V(k,k) is pivot block D(k)),
+  (the Schur complement rows, where V(k,k) is pivot block D(k)),
 * N(k) and f(k), the pivot inverse D(k)^-1 = N(k) 2^f(k), in the pivot unit,
 * U(k,j) = D(k)^-1 V(k,j) for j > k.
 
@@ -147,8 +147,8 @@ c3     determinant and floor
 c4     determinant clamp, bit length L
 c5     mantissa, f and U shift, seed and seed square
 c6     partial products of m y0^2, f and U shift stored (valid from c7)
-c7     y; after the last pivot fmax, D shifts and tone results (valid
-       from c8)
+c7     y, and after the last pivot fmax, D shifts and tone results
+       (valid from c8)
 c8     partial products of y * adjugate
 c9     N rounded and saturated into the output register
 c10    N written to the register file
@@ -272,8 +272,8 @@ Units      Capacity   Holds 64     Reason
 =========  =========  ===========  =====================================================
 3          192        no           fewer slots than the 297 of a tone
 4          256        no           fewer slots than the 297 of a tone
-5          320        no           93% load; the inversion waits for free slots and
-                                   U and N values outlive two frames
+5          320        no           93% load, with the inversion waiting for free slots
+                                   and U and N values outliving two frames
 6          384        yes          77% load, write-back 152 cycles after the Gram load
 =========  =========  ===========  =====================================================
 
@@ -309,15 +309,15 @@ of the Gram before quantization, which is dominated by the 12-bit input
 format. Tones whose quantized Gram is not positive definite are left out.
 The figures were produced by ``python3 model/minv_vectors.py --table 3000``.
 
-=================  ======  ========  ===========  ===========  ==========
+=================  ======  ========  ===========  ===========  ===========
 Condition          Tones   Clamped   Median       99th pct.    Unquantized
-=================  ======  ========  ===========  ===========  ==========
+=================  ======  ========  ===========  ===========  ===========
 1 to 100           744     0         4.7e-4       7.6e-4       5.7e-3
 100 to 1000        1476    0         7.1e-4       4.6e-3       2.7e-2
 1000 to 10000      641     0         3.3e-3       3.4e-2       1.7e-1
 10000 to 100000    74      3         2.3e-2       4.0e-1       1.4
 above 100000       9       1         2.1e-1       9.3e-1       5.0
-=================  ======  ========  ===========  ===========  ==========
+=================  ======  ========  ===========  ===========  ===========
 
 The output rounding alone gives 2.4e-4. Up to a condition number of 1000
 the working precision adds less than the output format. Above that the

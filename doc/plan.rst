@@ -57,11 +57,11 @@ The top contains the units below, all placed in the spine and its west end.
 =======================  ==================================================================
 Unit                     Function
 =======================  ==================================================================
-``minv_gram_dispatch``   two-entry Gram link buffer at the north pins, update start and parity,
-                         Gram and beat counters, lane select, lane credits and the broadcast
-                         to the column taps
-``minv_wgt_read``        request register, request stages to the column taps and
-                         lanes, OR-combined response stages and output register
+``minv_gram_dispatch``   two-entry Gram link buffer at the north pins, update start and
+                         parity, Gram and beat counters, lane select, lane credits and the
+                         broadcast to the column taps
+``minv_wgt_read``        request register, request stages to the column taps and lanes,
+                         OR-combined response stages and output register
 ``minv_axil_regs``       AXI4-Lite slave and the control and status registers on ``aclk``
 ``minv_clkdiv``          divide-by-two register for ``aclk`` and the ``aclk_phase`` output
 ``minv_reset_sync``      reset synchronizer into ``clk``, one for each reset
@@ -84,16 +84,16 @@ Unit                Function
                     tone overlaps the inversion of the previous one
 ``minv_cmac``       complex multiply-accumulate unit, ``MAC_UNITS`` instances, fully
                     pipelined
-``minv_recip``      reciprocal of the 2x2 pivot determinant (table seed and Newton-Raphson),
-                    pipelined
+``minv_recip``      reciprocal of the 2x2 pivot determinant (table seed and
+                    Newton-Raphson), pipelined
 ``minv_seq``        sequencer, the static schedule of the factoring and inversion of a tone
 ==================  =======================================================================
 
 The planned lane of 27,000 cells assumed four small multiply-accumulate
-units. Six units are the only count in the range that holds 64 cycles a
-tone (Iliamna-MINV Design Review, finding 1), and the frozen synthesis
-has 219,474 cells, listed by unit below. The planned lane size is
-therefore corrected to 220,000 cells, with a ceiling of twice that.
+units. Six units are the only count in the range that holds 64 cycles a tone
+(Iliamna-MINV Design Review, finding 1), and the frozen synthesis has
+219,474 cells (run lane_place_17), listed by unit below. The planned lane
+size is therefore corrected to 220,000 cells, with a ceiling of twice that.
 
 ==================  =========  ==========  =======  =====
 Unit                Instances  Cells each  Cells    Share
@@ -132,9 +132,9 @@ lifetimes of two tone sets, so ``MAC_UNITS`` is 6, and only that value was
 synthesized. The budget of 64 cycles wins over the cell estimate, and the
 lane size below follows from the first synthesis at 6 units.
 
-The synthesis of the re-pipelined lane gave the counts below (Yosys, ASAP7,
-scan flops swapped in, before placement). The first synthesis, before the
-unit pipelines were deepened, gave 229,844 cells.
+The synthesis of the re-pipelined lane in run lane_place_2b gave the counts
+below (Yosys, ASAP7, scan flops swapped in, before placement). The first
+synthesis, before the unit pipelines were deepened, gave 229,844 cells.
 
 =================  ==========  ==========
 Unit               Cells       Area, um2
@@ -176,14 +176,14 @@ one access in each cycle. SRAM s holds bits 128s+127 to 128s of the word.
 Every source of the arbiter is a register, and the accesses are granted in
 the order below.
 
-========  ==================  ======================================  ====================
+========  ==================  ======================================  =====================
 Priority  Access              Source register                         Rate
-========  ==================  ======================================  ====================
+========  ==================  ======================================  =====================
 1         weight read         lane input port register                at most 1 in 4 cycles
 2         inverse write-back  write-back register                     1 a tone
 3         sequencer read      head of the in-flight list              1 a tone
 4         Gram write          assembly register                       1 a tone
-========  ==================  ======================================  ====================
+========  ==================  ======================================  =====================
 
 The top accepts at most one weight request in four cycles, so even if every
 request is for one lane, at least 48 of the 64 cycles of a tone remain for
@@ -223,9 +223,9 @@ edge t+7 and is transferred at edge t+8. The stages are listed below, with
 the approximate longest wire into each register, which follows from the
 floorplan of section 6.
 
-====  ==========================================  =============================  ===============
+====  ==========================================  =============================  ================
 Edge  Register                                    Place                          Longest wire
-====  ==========================================  =============================  ===============
+====  ==========================================  =============================  ================
 0     request register                            spine centre                   213 um from pins
 1     request at the column tap                   spine, tap of the lane         540 um
 2     lane input port register                    lane, spine edge               60 um
@@ -234,7 +234,7 @@ Edge  Register                                    Place                         
 5     lane output port register                   lane, spine edge               210 um
 6     OR of the four lanes of one half            spine, tap of column 1 or 2    360 um
 7     OR of the two halves, output register       top, south pins                390 um
-====  ==========================================  =============================  ===============
+====  ==========================================  =============================  ================
 
 Lane and slot are bits of the tone number, so the request register feeds the
 column taps without a decode stage (Iliamna-MINV Design Review, finding 15).
@@ -346,8 +346,8 @@ Static IR drop                3% per rail, taking 3 mW per SRAM
 Throughput                    64 cycles per tone per lane, 1,992 tones within one 13.6 us
                               symbol (16,320 cycles)
 Weight read                   at most 8 cycles from request to first beat, from any lane
-Cells                         about 27,000 per lane and 12,000 at the top (estimate); the
-                              lane's planned size is corrected to 220,000 (section 2.2)
+Cells                         about 27,000 per lane and 12,000 at the top (estimate), with
+                              the lane's planned size corrected to 220,000 (section 2.2)
 ============================  =============================================================
 
 6 Floorplan
@@ -434,14 +434,19 @@ Column  x (um)    Lower row (R0, y = 4 um)      Upper row (MX, y = 222.28 um)
 3       1109.904  lane 6                        lane 7
 ======  ========  ============================  =============================
 
-The spine spans y = 210.28 to 222.28 um. The west margin and the west end of the
-spine hold ``minv_axil_regs``, ``minv_clkdiv`` and the reset synchronizers.
-The dispatcher and the weight read path belong at the spine centre, with their
-pin registers at the north and south ends of the centre channel
-(x = 733.97 to 743.95 um), through which the Gram bus enters and the weight bus
-leaves. The placement of run top_grt_6 still draws the dispatcher to x = 460
-to 520 um, which is open. The 6,085 top cells of the synthesis, about 1,000 um2, have about
-51,600 um2 of spine, channels and margins.
+The spine spans y = 210.28 to 222.28 um. The west margin and the west end of
+the spine hold ``minv_axil_regs``, ``minv_clkdiv`` and the reset
+synchronizers. The dispatcher and the weight read path belong at the spine
+centre, with their pin registers at the north and south ends of the centre
+channel (x = 733.97 to 743.95 um), through which the Gram bus enters and the
+weight bus leaves. In the global route of run top_grt_9 the dispatcher had
+packed itself into the spine at x = 450 to 500 um, and at a placement
+density of 0.35 it spreads along the spine instead. In the top of run
+top_clock_2 its column 3 valid registers stand 240 to 310 um from the pins
+of lanes 6 and 7 (read in run top_place_7). The top's synthesis on the main
+line has 6,403 cells, and the placement of run top_clock_2 holds 11,275
+cells in 1,560 um2 without fill and taps (both read in run top_place_7). The
+strip has about 51,600 um2 of spine, channels and margins.
 
 East-west wiring of the top must stay in the spine, because top signals
 cross the lanes only on M7, which runs north-south. Each half of the spine
@@ -521,7 +526,8 @@ clock gates on a tree of their own, balanced against the register tree
 with delay buffers (run lane_cts_1). With 20,825 flops in the lane, against
 about 5,500 planned, that tree measured about 440 ps from the lane clock pin
 at SS with placement parasitics. The top reached the lane clock pins at 619
-to 643 ps, and the flat insertion was 1,381 ps (runs flat_final_1 and flat_final_2).
+to 643 ps, and the flat insertion was 1,381 ps (runs flat_final_1 and
+flat_final_2).
 
 8 Budgets
 =========
@@ -540,14 +546,14 @@ stands at the spine centre, about 213 um from its pins (section 2.5). The
 block keeps the rest of the period, less the setup uncertainty, as listed
 below.
 
-===================================  ==========  ========================  =====================
-Interface                            Period      Port delay                Inside the block
-===================================  ==========  ========================  =====================
-Gram link, weight requests, in       833 ps      330 ps                    833 - 330 - 25 = 478 ps
-Gram link, weight requests, out      833 ps      330 ps                    478 ps
-Weight data, out                     833 ps      375 ps                    833 - 375 - 25 = 433 ps
-AXI4-Lite and ``irq``, in and out    1,667 ps    900 ps                    1,667 - 900 - 25 = 742 ps
-===================================  ==========  ========================  =====================
+===================================  ==========  ==========  =========================
+Interface                            Period      Port delay  Inside the block
+===================================  ==========  ==========  =========================
+Gram link, weight requests, in       833 ps      330 ps      833 - 330 - 25 = 478 ps
+Gram link, weight requests, out      833 ps      330 ps      478 ps
+Weight data, out                     833 ps      375 ps      833 - 375 - 25 = 433 ps
+AXI4-Lite and ``irq``, in and out    1,667 ps    900 ps      1,667 - 900 - 25 = 742 ps
+===================================  ==========  ==========  =========================
 
 The minimum port delay is zero, so hold at an input port register is met
 inside the block.
@@ -624,17 +630,19 @@ Total                                  about 250 mW
 =====================================  ============
 
 The total is about 350 mA at 0.7 V, fed at about 17 x 5 = 85 bump sites on
-the 50 um pitch, about 4 mA at each site for each rail. The top grid carries the whole
-current from the feed points down through M9, M8 and M7 to the lanes' M6
-pins. A lane draws about 30 mW (18 mW of SRAMs and about 12 mW of logic and
-clock), and its current only goes from the M6 straps down to the rails,
-since the top's M7 straps meet them all over the lane.
+the 50 um pitch, about 4 mA at each site for each rail. The top grid carries
+the whole current from the feed points down through M9, M8 and M7 to the
+lanes' M6 pins. A lane draws about 30 mW (18 mW of SRAMs and about 12 mW of
+logic and clock), and its current only goes from the M6 straps down to the
+rails, since the top's M7 straps meet them all over the lane.
 
 The design review estimated about 2.2% for the top and about 0.15% for a
-lane. The first full pass measured 1.20% at the top (run top_route_5) and
-0.86% in a lane (run lane_route_4), at a cluster of clock buffers, which
-summed to 2.03% on VSS. The split below follows the measured figures and
-keeps the sum at 3%.
+lane. The sign-off of the first full pass measured 1.20% at the top (run
+top_signoff_3, on the top of run top_route_5) and 0.86% in a lane at a
+cluster of clock buffers (run lane_signoff_2, on the lane of run
+lane_route_4). The summed drop was 2.03% on VSS. Run lane_signoff_5
+measured the lane again at 0.86%. The split below follows the measured
+figures and keeps the sum at 3%.
 
 ==============================  =======  ========  ========
 Level                           Share    At 0.7 V  Measured
@@ -650,14 +658,15 @@ lane's pins to that lane's own worst drop.
 8.4 Hold buffers and threshold voltage
 --------------------------------------
 
-Hold buffers must stay under 10% of the cell area at each level, which is
-about 330 um2 in a lane of the planned 3,321 um2 and about 150 um2 at the
-top. The largest demand in a lane is the 828 SRAM inputs (6 x 138: 128 data,
-8 address, write enable and enable), each with the macro's hold of 50 ps
-before derating. The SRAM clock pins are therefore taken one buffer level
-above the wrapper registers, so that the macro's clock arrives earlier than
-the arbiter registers that launch into it by that buffer's delay. The lane
-size includes the remaining repair.
+Hold buffers must stay under 10% of the cell area at each level. That is
+about 3,130 um2 in the routed lane, which has 31,317 um2 of cells (run
+lane_route_4), and about 190 um2 in the routed top, which has 1,909 um2 (run
+top_route_5). The largest demand in a lane is the 828 SRAM inputs (6 x 138:
+128 data, 8 address, write enable and enable), each with the macro's hold of
+50 ps before derating. The SRAM clock pins are therefore taken one buffer
+level above the wrapper registers, so that the macro's clock arrives earlier
+than the arbiter registers that launch into it by that buffer's delay. The
+lane size includes the remaining repair.
 
 Scan shift paths are the other demand. The chains are stitched by location
 at placement, before the tree exists, and about half of their links then
@@ -700,6 +709,6 @@ failing test, which its commit message gives. One such change has been
 made since run lane_route_4. The round stage of the multiply-accumulate
 unit writes its increment as a prefix of AND gates, because the placed
 lane's worst paths ran through the ripple carry that synthesis made of it
-(runs lane_place_15 to 17). The misses that such a change
-may address, such as the lane's placed setup slack and its size, are
-listed with their figures in ``signoff/pending``.
+(runs lane_place_15 to 17). The misses that such a change may address,
+such as the lane's placed setup slack and its size, are listed with their
+figures among the open items of the sign-off configuration.
