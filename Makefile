@@ -108,18 +108,12 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts.sha
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route.sha
 	$(LANE_ORFS) do-5_1_grt TNS_END_PERCENT=$(LANE_GRT_TNS_PERCENT)
 
-# The lane's own detailed route script bounds the router's memory. It runs
-# in two parts, the first round and the first repair round, then the rest,
-# each kept as a database. Run lane_drt_5 took 2 h 20 min to the end of the
-# first repair round and was stopped three rounds later, with nothing
-# written.
-$(LANE_RESULTS)/5_2_drt_first.odb: $(LANE_RESULTS)/5_1_grt.odb $(LANE_STAMPS)/detail_route.sha
-	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_first \
-	  DRT_INPUT=5_1_grt DRT_OUTPUT=5_2_drt_first DRT_FIRST_ROUND=0 DRT_LAST_ROUND=3 DRT_FINAL=0
-
-$(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_2_drt_first.odb
-	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_rest \
-	  DRT_INPUT=5_2_drt_first DRT_OUTPUT=5_2_drt DRT_FIRST_ROUND=4 DRT_LAST_ROUND=16 DRT_FINAL=1
+# The lane's own detailed route script bounds the router's memory. The
+# router keeps its markers in memory only, so the whole route runs in one
+# session. Its first round and first repair round took 2 h 33 min (run
+# lane_drt_6).
+$(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb $(LANE_STAMPS)/detail_route.sha
+	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 
 # Threshold-voltage swaps on the routed lane, timed with the extraction that
 # sign-off uses. A swap keeps the cell's layout and pins, so no net is
@@ -155,13 +149,12 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 	$(LANE_ORFS) do-gds
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-ci lane-paths lane-picture lane-cts lane-grt lane-drt-first lane-drt lane-swap lane-eco lane-eco-route lane-route lane-final lane-gds
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-ci lane-paths lane-picture lane-cts lane-grt lane-drt lane-swap lane-eco lane-eco-route lane-route lane-final lane-gds
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
-lane-drt-first: $(LANE_RESULTS)/5_2_drt_first.odb
 lane-drt: $(LANE_RESULTS)/5_2_drt.odb
 lane-swap: $(LANE_RESULTS)/5_2_swap.odb
 lane-eco: $(LANE_RESULTS)/5_2_eco.odb

@@ -14,10 +14,10 @@
 
 utl::set_metrics_stage "detailedroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(DRT_INPUT).odb 5_1_grt.sdc
+load_design 5_1_grt.odb 5_1_grt.sdc
 
 if { ![grt::have_routes] } {
-  error "no global route in $::env(DRT_INPUT).odb"
+  error "no global route in 5_1_grt.odb"
 }
 
 set_propagated_clock [all_clocks]
@@ -55,11 +55,12 @@ set stock {
 set shape_cost  8
 set marker_cost 32
 
-# The schedule runs in two parts of about two and a half and two hours,
-# each written to its own database, so that a part fits in a session. The
-# second part starts from the wires of the first.
-set round $::env(DRT_FIRST_ROUND)
-foreach row [lrange $stock $::env(DRT_FIRST_ROUND) $::env(DRT_LAST_ROUND)] {
+# The router keeps its markers in memory only, and a repair round skips a
+# design without markers, so a route cannot be resumed from a database: a
+# resumed repair round ends at once and reports no violations. The whole
+# schedule runs in one session.
+set round 0
+foreach row [lrange $stock 0 16] {
   lassign $row size offset maze shape marker fixed decay ripup guides
 
   if { $round > 0 && $ripup == 1 } {
@@ -87,17 +88,12 @@ foreach row [lrange $stock $::env(DRT_FIRST_ROUND) $::env(DRT_LAST_ROUND)] {
 
 drt::step_end
 
-# The first part's database keeps its markers for the second.
-if { !$::env(DRT_FINAL) } {
-  orfs_write_db $::env(RESULTS_DIR)/$::env(DRT_OUTPUT).odb
-} else {
-  source_step_tcl POST DETAIL_ROUTE
+source_step_tcl POST DETAIL_ROUTE
 
-  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
-  if { ![design_is_routed] } {
-    error "Design has unrouted nets."
-  }
-
-  orfs_write_db $::env(RESULTS_DIR)/$::env(DRT_OUTPUT).odb
+if { ![design_is_routed] } {
+  error "Design has unrouted nets."
 }
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_drt.odb
