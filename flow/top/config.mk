@@ -199,9 +199,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 export PRE_DETAIL_ROUTE_TCL         = $(TOP_FLOW_DIR)/detail_route.tcl
 
-# The detailed route stops after 12 rounds, so that a route with the top's
-# overflow ends, and reports the violations left.
-export DETAILED_ROUTE_END_ITERATION = 12
+# The detailed route stops after four rounds and the route repair takes the
+# nets left with markers. Below 100 markers the router's later rounds route
+# whole guides of the marked nets, and on the spine one such worker held
+# the fifth round at 20% for 25 to 30 minutes on one thread until the run
+# was stopped (runs top_clock_3 and top_route_9).
+export DETAILED_ROUTE_END_ITERATION = 3
 
 export SKIP_REPORT_METRICS  = 1
 

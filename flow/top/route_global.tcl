@@ -222,7 +222,11 @@ proc keepout_subtract {rects hole} {
 
 # Shapes of the clock's own nets
 # The clk port net is added, so that its pin and its wire to the first
-# trunk buffer stay reachable.
+# trunk buffer stay reachable. The detailed route joins the trunk to the
+# repeater and tap pins after the strips are drawn, so each pin keeps 3 um
+# clear: with 1 um the joins at the column 0 and 1 taps ran between two
+# strips of M4 and kept a spacing marker (run top_route_9).
+set pin_clearance [expr {3 * $dbu}]
 set clock_nets $trunk_nets
 set port_net [[[$block findInst clk_trunk_root_0] findITerm A] getNet]
 lappend clock_nets $port_net
@@ -232,13 +236,13 @@ set own [dict create M4 {} M6 {}]
 foreach net $clock_nets {
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend holes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
-      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+    lappend holes [list [expr {[$box xMin] - $pin_clearance}] [expr {[$box yMin] - $pin_clearance}] \
+      [expr {[$box xMax] + $pin_clearance}] [expr {[$box yMax] + $pin_clearance}]]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    lappend holes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
-      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+    lappend holes [list [expr {[$box xMin] - $pin_clearance}] [expr {[$box yMin] - $pin_clearance}] \
+      [expr {[$box xMax] + $pin_clearance}] [expr {[$box yMax] + $pin_clearance}]]
   }
   if {[$net getWire] eq "NULL"} {
     continue
