@@ -596,7 +596,8 @@ The items below were not run or not judged.
   more memory than the machine has. The mutant bars are met without them.
 * The later databases have no sign-off. Run lane_eco_1 wrote no routed
   database, run lane_grt_12 ended at the global route, and the detailed
-  route of run lane_drt_5 was stopped. Runs top_route_7 and top_clock_2
+  routes of runs lane_drt_5 and lane_drt_6 were stopped or could not be
+  resumed. Runs top_route_7 and top_clock_2
   have no DRC, the route of run top_clock_3 kept 85 markers, run
   top_route_8 is a trial kept off the main line, and the DRC of the GDS of
   run top_clock_1 was stopped after 95 minutes without a result. The databases of record stay
@@ -643,5 +644,6 @@ Top views                   no arcs on the AXI4-Lite ports and ``irq``, ``clk`` 
 The lane is about eight times its first estimate, and the clock insertion
 of both levels together is about 2.3 times its budget. The work still open
 includes a dispatcher change that raises neither the TNS nor the FF hold
-(run top_route_8), the detailed route of the frozen lane (run lane_drt_5)
-and a clean top route with the trunk keep-out (run top_clock_3).
+(run top_route_8), the detailed route of the frozen lane in one session
+(runs lane_drt_5 and lane_drt_6) and a clean top route with the trunk
+keep-out (runs top_clock_3 and top_route_9).

@@ -45,7 +45,9 @@ The script writes its database only at the end, so a stop loses the whole
 route. The route now runs in two parts (``make lane-drt-first``, then
 ``make lane-drt``): the first round and the first repair round, about
 2 hours 20 minutes, written as ``5_2_drt_first.odb``, and then the other
-repair rounds from that database. The split has not been run yet.
+repair rounds from that database. The split did not work, because the
+router does not keep its markers in the database, and was removed again
+(run lane_drt_6).
 
 3 Not checked
 =============
