@@ -72,15 +72,18 @@ allowed over a lane, cannot replace:
     [INFO FLW-0053] Rerouting net10013: 6 wire points below M7 over a lane.
     [ERROR FLW-0055] net10013 has a M2 guide across a lane, which M7 cannot take.
 
-The keep-out takes spine tracks, and the global route, with an overflow of
-1,408, sends some spine nets over the lanes' edges. So the keep-out still
-has no complete route, and the top of record keeps the route of run
-top_route_5.
+The two nets with wire over a lane (``net10013`` and ``net10002``) are not
+spine nets. Each runs from a buffer in the centre channel (x = 742 um)
+down to a port buffer in the die's south margin at x = 783 to 793 um,
+east of the channel and under lane 4, and their guides along the margin
+reach up to 1.7 um inside lane 4's south edge (up to y = 5.7 um, with the
+lane from y = 4.0 um). The placement put those port buffers outside
+the channel, so the keep-out is not their cause, and the top of record
+keeps the route of run top_route_5.
 
 4 Not checked
 =============
 
-No fill, final, GDS, DRC or timing of this route was run. The route repair
-was not given guides that stay off the lanes, which is the next change the
-keep-out needs (for example obstructions of M1 to M6 over the lanes during
-the global route).
+No fill, final, GDS, DRC or timing of this route was run. Holding the
+south port buffers inside the centre channel, which would keep those nets
+off lane 4, was not tried.
