@@ -80,7 +80,28 @@ The split is removed. The lane's route runs as one session again
 (``make lane-drt``), which needs the first 2 h 33 min above and then the
 repair rounds, and the script no longer writes a database between rounds.
 
-4 Not checked
+4 Thread count
+==============
+
+The route was started once more from the same global route on 12 threads,
+beside the global route of run lane_place_21 (one to eight threads, about
+6 GB), and stopped at 20% of round 0. Its progress is compared below with
+the first part on 8 threads, which had the top's detailed route on four
+threads beside it at that time.
+
+=================  =========  =========  ==========  ==========
+Point              8 threads  Memory     12 threads  Memory
+=================  =========  =========  ==========  ==========
+Pin access         6.7 min    3.1 GB     4.4 min     3.1 GB
+Round 0 at 10%     6.6 min    14.9 GB    4.6 min     17.3 GB
+Round 0 at 20%     17.7 min   21.0 GB    11.7 min    23.4 GB
+=================  =========  =========  ==========  ==========
+
+Twelve threads run about 1.5 times as fast for about 2.4 GB more, which
+would put the first repair round's peak near 43.5 GB of the machine's
+47 GB. The route stays on 8 threads, whose peak is known.
+
+5 Not checked
 =============
 
 No complete detailed route exists, so the routed lane has no timing,
