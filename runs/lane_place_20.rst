@@ -46,7 +46,7 @@ at about 0.45.
 
 Both placements were repaired and given the lane's tree, then routed with
 the lane's global route (``make lane-grt``, 8 threads). The count of
-overflowing gcells after 5 and 10 of the 30 extra rounds is listed below.
+overflowing gcells after 5 to 20 of the 30 extra rounds is listed below.
 
 =========================  =========  ===============  ===============
 Item                       Main line  lane_place_20    lane_place_21
@@ -55,6 +55,8 @@ Placed setup at SS         -50.4 ps   -46.9 ps         -34.6 ps
 Placed TNS at SS           -0.29 ns   -0.24 ns         -0.10 ns
 Overflowing gcells, 5      475        13,117           1,251
 Overflowing gcells, 10     70         not reached      584
+Overflowing gcells, 15     60         not reached      563
+Overflowing gcells, 20     33         not reached      480
 =========================  =========  ===============  ===============
 
 The main line's figures are those of runs lane_place_19 and lane_grt_12.
@@ -62,8 +64,9 @@ Run lane_place_20 overflowed over and beside the SRAM row (x = 100 to
 260 um, y = 0 to 100 um), where the register file had gone, and its route
 was stopped after 9 rounds. Run lane_place_21 overflowed at the SRAM row's
 upper corners (x = 100 and 220 um, y = 40 to 100 um), where the cells
-pushed out of the region went, as the main line also does, but two to
-eight times as much.
+pushed out of the region went, as the main line also does, but 2.6 to
+15 times as much. Its route was stopped after 21 rounds, where the
+main line had reached 0 after 30.
 
 3 Outcome
 =========

@@ -92,4 +92,4 @@ lane_drt_5,2026-12-26,f548bb3,minv_lane,5_2 detailed route (stopped after round 
 lane_drt_6,2026-12-26,00bbb85,minv_lane,5_2 detailed route in two parts (first part kept; second part did nothing),-55.7 at the global route (estimate),not read,not read,0 (global route of lane_grt_12),19810 after round 3,not read,not read,first part repeats lane_drt_5 (72350 / 19810 after rounds 0 / 3; 2 h 33 min; peak 41.0 GB); 95% of markers over the register file; resumed part reported 0 (markers not kept in the database) and its database was deleted; incremental pass stopped at DRT-1231; split removed; 8 threads
 top_route_9,2026-12-26,6d99e77 with 3 um round the clock pins and the route ended after four rounds,minv_top,5_2 detailed route and route repair (repair stopped),not read,not read,not read,1408 at the global route,104 after four rounds; repair stopped at FLW-0055,not read,not read,tree and placement of top_clock_3 (keep-out 0.192 um M6 and 0.2 um M4); fifth round of the stock schedule stalled in one guide worker for 30 min; trunk and tap markers 2 -> 0; repair stopped on net10013 (M2 guide up to 1.7 um inside lane 4's south edge to a port buffer in the south margin); 4 threads
 lane_place_20,2026-12-26,45ce08b (branch lane-rfdensity): 051b275 with a 45% density blockage over the register file,minv_lane,3_place and 5_1 global route (route stopped),-46.9 (placed),-0.24 (placed),-11.1 (placed; ideal clocks),13117 overflowing gcells after 5 rounds (main line 475),not run,not read,not read,region x 50-290 um y 104.2-175 um held at 0.27 of its area; register file moved to the SRAM row's corners; route stopped after 9 rounds; 8 threads
-lane_place_21,2026-12-26,68e45b5 (branch lane-rfdensity2): 051b275 with a 75% density blockage over the register file,minv_lane,3_place and 5_1 global route,-34.6 (placed),-0.10 (placed),-11.6 (placed; ideal clocks),1251 / 584 overflowing gcells after 5 / 10 rounds (main line 475 / 70),not run,not read,not read,same region held at 0.45; overflow at the SRAM row's upper corners; not taken; 6 threads to the tree then 8
+lane_place_21,2026-12-26,68e45b5 (branch lane-rfdensity2): 051b275 with a 75% density blockage over the register file,minv_lane,3_place and 5_1 global route (route stopped),-34.6 (placed),-0.10 (placed),-11.6 (placed; ideal clocks),1251 / 584 / 563 / 480 overflowing gcells after 5 / 10 / 15 / 20 rounds (main line 475 / 70 / 60 / 33); route stopped after 21,not run,not read,not read,same region held at 0.45; overflow at the SRAM row's upper corners; not taken; 6 threads to the tree then 8
