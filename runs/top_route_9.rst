@@ -77,13 +77,15 @@ spine nets. Each runs from a buffer in the centre channel (x = 742 um)
 down to a port buffer in the die's south margin at x = 783 to 793 um,
 east of the channel and under lane 4, and their guides along the margin
 reach up to 1.7 um inside lane 4's south edge (up to y = 5.7 um, with the
-lane from y = 4.0 um). The placement put those port buffers outside
-the channel, so the keep-out is not their cause, and the top of record
-keeps the route of run top_route_5.
+lane from y = 4.0 um). Their ports themselves lie east of the channel
+(``wgt_data[104]`` at x = 798.9 um and ``wgt_data[115]`` at x = 795.6 um
+on the south edge), so these nets must run along the 4 um margin, and the
+keep-out is not their cause. The top of record keeps the route of run
+top_route_5.
 
 4 Not checked
 =============
 
-No fill, final, GDS, DRC or timing of this route was run. Holding the
-south port buffers inside the centre channel, which would keep those nets
-off lane 4, was not tried.
+No fill, final, GDS, DRC or timing of this route was run. Keeping the
+guides of the margin's nets below the lanes' edges, or the south ports
+within reach of the channel, was not tried.
