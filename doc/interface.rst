@@ -19,10 +19,11 @@ is bit-exact with the RTL.
 
 The core runs on ``clk`` at 1.2 GHz. The AXI4-Lite slave runs on ``aclk``,
 which is ``clk`` divided by two inside the block and is synchronous to it.
-Every port except ``clk``, the two resets and ``test_mode`` is sampled or
-driven by a register. The AXI4-Lite handshake outputs, ``s_axi_bresp``,
-``s_axi_rresp`` and ``irq`` pass one gate after it, which forces them low
-while the AXI4-Lite reset is asserted.
+Every port except ``clk``, the two resets, ``test_mode`` and ``scan_en`` is
+sampled or driven by a register. ``scan_en`` reaches the test enables of the
+clock gates directly. The AXI4-Lite handshake outputs (ready and valid),
+``s_axi_bresp``, ``s_axi_rresp`` and ``irq`` pass one gate after their
+register. The gate forces them low while the AXI4-Lite reset is asserted.
 
 2 Ports
 =======
@@ -77,11 +78,12 @@ Port                          Dir    Width   Clock  Function
 ``scan_out``                  out    36      clk    scan chain outputs (chain 35 on ``aclk``)
 ============================  =====  ======  =====  ==============================================
 
-Scan chains 0 to 31 run through the lanes, four a lane (lane L holds chains
-4L to 4L+3), and pass two registers of the top on the way in and two on the
-way out. Chains 32 to 34 hold the ``clk`` registers of the top and chain
-35 its ``aclk`` registers. The chains are stitched by the implementation flow.
-In the RTL the top's own ``scan_out`` bits are driven low.
+Scan chains 0 to 31 run through the lanes, four per lane (lane L holds
+chains 4L to 4L+3). Each of these chains passes two registers of the top on
+the way in and two on the way out. Chains 32 to 34 hold the ``clk`` registers
+of the top, and chain 35 holds its ``aclk`` registers. The chains are
+stitched by the implementation flow, and in the RTL ``scan_out`` bits 32 to
+35 are driven low.
 
 2.2 Lane partition
 ------------------
@@ -128,7 +130,7 @@ Port                   Dir    Width   Function
 
 A Gram and its inverse use the same 768-bit block-floating-point word. The
 matrix value of entry (i, j) is its mantissa times 2 to the power of the
-exponent. Only the upper triangle is held, since both matrices are Hermitian.
+exponent. Both matrices are Hermitian, so only the upper triangle is held.
 The fields of the word are given below.
 
 ==================  ================================================================
@@ -141,16 +143,16 @@ Bits                Field
 767 : 760           exponent, two's complement
 ==================  ================================================================
 
-Off-diagonal entries are numbered row by row along the upper triangle:
-n = 0 is (0,1), n = 6 is (0,7), n = 7 is (1,2) and n = 27 is (6,7). Entry
-(j, i) of the matrix is the conjugate of entry (i, j).
+Off-diagonal entries are numbered row by row along the upper triangle. For
+example, n = 0 is entry (0,1), n = 6 is (0,7), n = 7 is (1,2) and n = 27 is
+(6,7). Entry (j, i) of the matrix is the conjugate of entry (i, j).
 
 3.2 Beats
 ---------
 
-A Gram arrives as eight 96-bit beats, beat b carrying word bits 96b+95 to
-96b. A weight response leaves as four 192-bit beats, beat b carrying word
-bits 192b+191 to 192b.
+A Gram arrives as eight 96-bit beats, and beat b carries word bits 96b+95
+to 96b. A weight response leaves as four 192-bit beats, and beat b carries
+word bits 192b+191 to 192b.
 
 4 Gram link
 ===========
@@ -172,7 +174,7 @@ Gram 0. Each further group of eight beats is one Gram. Gram k of the update
 is dealt to lane k mod 8 and written to slot k div 8 of that lane, so that
 tone k of the update is read back at ``wreq_tone`` = k.
 
-The cases below are handled as stated.
+Special cases are handled as follows.
 
 * A beat with ``gram_sof`` high that arrives while a Gram is partly received
   drops the partial Gram. It increments ``DROP_COUNT.partial`` and sets
@@ -195,8 +197,8 @@ the new update's completion (section 6.4).
 
 Beats are taken into a two-entry buffer at the north pins. ``gram_ready`` is
 driven by a register and is high when the second entry of the buffer is
-free, so no transferred beat is lost for want of space. ``gram_ready`` is
-low while the core is in reset and rises no later than 16 ``clk`` cycles
+free. No transferred beat is therefore lost for want of space. ``gram_ready``
+is low while the core is in reset and rises no later than 16 ``clk`` cycles
 after the release of ``rst_n`` (section 7).
 
 Beat 0 of Gram k waits in the buffer while the lane that Gram k is dealt to
@@ -205,9 +207,10 @@ from the edge at which that beat is transferred to the edge at which beat 0
 leaves for its lane. A lane holds one credit, which is its assembly register.
 A full assembly register is written to the store, and the credit returned,
 only when no Gram of the same slot is queued or still being inverted in that
-lane, so a new Gram never overwrites a Gram or inverse of its slot that is
-still in use. A lane also keeps its credit while eight of its Grams are
-queued or being inverted, which happens only if it runs slower than the link.
+lane. This keeps a new Gram from overwriting a Gram or inverse of its slot
+that is still in use. A lane also keeps its credit while eight of its Grams
+are queued or being inverted, which happens only if it runs slower than the
+link.
 At full link rate (one beat every cycle) and with the lanes running at their
 rated 64 cycles per tone, ``gram_ready`` stays high.
 
@@ -223,19 +226,20 @@ after it is transferred.
 A request is transferred in each cycle in which ``wreq_valid`` and
 ``wreq_ready`` are both high. ``wreq_ready`` is low while the core is in
 reset, low in the three cycles after a transferred request, and high
-otherwise, so that at most one request is taken in four cycles.
+otherwise. At most one request is therefore taken in four cycles.
 
 5.2 Response
 ------------
 
 A request for tone k transferred at clock edge t produces ``wgt_valid`` high
-from edge t+7 to edge t+10, exactly, so the first beat is transferred at edge
-t+8, eight cycles after the request. The four beats carry the word of slot
-k div 8 of lane k mod 8 in beat order, ``wgt_last`` is high with the fourth,
-and ``wgt_ready_tone`` is constant over the four. There is no back-pressure
-on this port. When ``wgt_valid`` is low, ``wgt_data``, ``wgt_last`` and
-``wgt_ready_tone`` are 0. The latency is the same for every lane and does
-not depend on Gram traffic.
+from edge t+7 to edge t+10 exactly. The first beat is transferred at edge
+t+8, eight cycles after the request. The latency is the same for every lane
+and does not depend on Gram traffic. There is no back-pressure on this port.
+
+The four beats carry the word of slot k div 8 of lane k mod 8 in beat order.
+``wgt_last`` is high with the fourth beat, and ``wgt_ready_tone`` is constant
+over the four. When ``wgt_valid`` is low, ``wgt_data``, ``wgt_last`` and
+``wgt_ready_tone`` are 0.
 
 5.3 Slot state
 --------------
@@ -258,13 +262,14 @@ slot never written since power-up, undefined.
 ------------------------------
 
 The store of a lane has one port and serves one access a cycle, in the order
-weight read, inverse write, sequencer read, Gram write. A weight read is
-always served in the cycle that it reaches the store. A weight read and a
-write of the same slot that reach the store in the same cycle return the old
-word and the old slot state. The write takes effect in the next free cycle.
-A weight read that reaches the store after the write returns the new word and
-state. A weight read reaches the store three cycles after the request is
-transferred at the top.
+weight read, inverse write, sequencer read and Gram write. A weight read
+reaches the store three cycles after the request is transferred at the top,
+and it is always served in that cycle.
+
+When a weight read and a write of the same slot reach the store in the same
+cycle, the read returns the old word and the old slot state. The write takes
+effect in the next free cycle. A weight read that reaches the store after the
+write returns the new word and state.
 
 6 Registers
 ===========
@@ -273,15 +278,16 @@ transferred at the top.
 ----------
 
 The AXI4-Lite slave has a 12-bit byte address and 32-bit data, and takes one
-write and one read at a time. The write address and data may arrive in either
+write and one read at a time. The write address and data can arrive in either
 order or together, and the write takes effect at the edge where the later of
 the two is transferred. ``s_axi_bvalid`` then rises in the next cycle. A read
 returns ``s_axi_rvalid`` in the cycle after its address is transferred. A read
 whose address is transferred at the same edge as a write takes effect returns
-the value from before the write. Bytes whose ``s_axi_wstrb`` bit is low are not
-written. The low two address bits are ignored. An address not in the map
-below gets ``SLVERR`` (2'b10), reads 0 and writes nothing. A mapped address
-gets ``OKAY``.
+the value from before the write.
+
+The low two address bits are ignored, and bytes whose ``s_axi_wstrb`` bit is
+low are not written. A mapped address gets ``OKAY``. An address not in the
+map below gets ``SLVERR`` (2'b10), reads 0 and writes nothing.
 
 6.2 Register map
 ----------------
@@ -307,8 +313,8 @@ Offset  Name              Access  Reset         Fields
 0x03C   ``SAT_COUNT7``    RO      0x00000000    [15:0] saturation counter of lane 7
 ======  ================  ======  ============  ==============================================
 
-A write of ``TONES`` is limited on the field that its byte strobes leave. A
-value above 2048 stores 2048, and 0 drops every Gram. A bit of
+A write of ``TONES`` is limited after its byte strobes are applied. A value
+above 2048 stores 2048, and a value of 0 drops every Gram. A bit of
 ``IRQ_STATUS`` is cleared by writing 1 to it, and ``CLEAR`` reads 0.
 
 ``STATUS[1]`` is set by the first beat of an update and cleared when the
@@ -338,8 +344,8 @@ at most 32 ``clk`` cycles after the last of them is written.
 ``IRQ_STATUS.error`` is set by each dropped Gram. ``irq`` is high while any
 bit of ``IRQ_STATUS`` is set with its ``IRQ_ENABLE`` bit, and is driven by a
 register. A lane's saturation counter increments once for each tone in which
-at least one pivot block was clamped (Iliamna-MINV Reference Model, section
-on pivots).
+at least one pivot block was clamped (Iliamna-MINV Reference Model,
+section 3.1).
 
 7 Clocks and resets
 ===================
@@ -372,9 +378,9 @@ below.
 Reset           Effect when asserted alone
 ==============  ================================================================
 ``rst_n``       The dispatcher, weight read path and lanes are reset.
-                ``gram_ready`` and ``wreq_ready`` are low from the edge where
-                the core enters reset, the third or fourth ``clk`` edge after
-                ``rst_n`` falls, and transfers accepted before that edge are
+                The core enters reset at the third or fourth ``clk`` edge
+                after ``rst_n`` falls. ``gram_ready`` and ``wreq_ready`` are
+                low from that edge, and transfers accepted before it are
                 lost. Responses stop within 10 cycles of the fall. The
                 AXI4-Lite slave stays up, reads ``STATUS[0]`` = 1 and keeps
                 ``TONES`` and ``IRQ_ENABLE``.
@@ -403,9 +409,9 @@ signal until it is accepted.
 
 ``test_mode`` bypasses the reset synchronizers, so that the resets follow
 their pins. ``scan_en`` opens every clock gate and selects the scan path of
-every scan register. The output registers are scan registers too, so while
+every scan register. The output registers are scan registers too, and while
 ``scan_en`` is high the ports carry scan data, also under reset. The divider
-is not on a chain and divides in scan shift, when ``clk`` runs at 100 MHz
-and ``aclk`` at 50 MHz. Each chain holds registers of one clock only. The
-scan registers of the library have an inverted output only, so the data is
-inverted at every register of a chain.
+is not on a chain and keeps dividing in scan shift, when ``clk`` runs at
+100 MHz and ``aclk`` at 50 MHz. Each chain holds registers of one clock
+only. The scan registers of the library have an inverted output only, so
+the data is inverted at every register of a chain.

@@ -13,7 +13,7 @@ Iliamna-MINV Reference Model
 Each lane inverts the Gram mantissa matrix G of a tone by 2x2-block LDL and
 a block triangular recursion, and carries the Gram exponent separately. The
 matrix is split into four 2x2 blocks per row (block k holds rows 2k and
-2k+1). The factoring computes, row block by row block,
+2k+1). The factoring computes the following, row block by row block:
 
 * V(k,j) = G(k,j) - sum over m < k of U(m,k)^H V(m,j), for j >= k
   (the Schur complement rows, where V(k,k) is pivot block D(k)),
@@ -124,10 +124,10 @@ The pivot inverse is then
 
 The pivot unit keeps two shifts per pivot and register set. The U shift
 19 + 8 - 14 - f (limited to 0 to 63) rounds N V into the U format. After the
-last pivot, fmax = max f(k) sets the X format of the tone: X = G^-1 2^(16 -
-fmax), so the largest pivot inverse lies below 2^16 and the inverse has
-3 bits of headroom. The D shift 3 + fmax - f(k) (limited to 63) aligns N(k)
-to the X format in the load term of X(k,k).
+last pivot, fmax = max f(k) sets the X format of the tone as
+X = G^-1 2^(16 - fmax). The largest pivot inverse then lies below 2^16, and
+the inverse has 3 bits of headroom. The D shift 3 + fmax - f(k) (limited to
+63) aligns N(k) to the X format in the load term of X(k,k).
 
 3.4 Pipeline
 ------------
@@ -159,12 +159,13 @@ c10    N written to the register file
 
 The inverse is packed in the Gram word format. The inverse of a
 positive-definite matrix has its largest magnitudes on the diagonal, so the
-output shift is taken from the diagonal alone: t = max(0, bitlen(OR of the
-positive X(i,i)) - 11). Every entry is rounded half up after a right shift
-by t. Diagonals are limited to 0 to 2047, and off-diagonal components to
--2048 to 2047. The output exponent is t + fmax - 16 - e, with e the Gram
-exponent, limited to -128 to 127. An inverse whose exponent is limited has
-mantissas that are not scaled to it (line 11 of the degenerate set).
+output shift t is taken from the diagonal alone, as
+t = max(0, bitlen(OR of the positive X(i,i)) - 11). Every entry is rounded
+half up after a right shift by t. Diagonals are limited to 0 to 2047, and
+off-diagonal components to -2048 to 2047. The output exponent is
+t + fmax - 16 - e, with e the Gram exponent, limited to -128 to 127. An
+inverse whose exponent is limited has mantissas that are not scaled to it
+(line 11 of the degenerate set).
 
 5 Operation count
 =================
@@ -186,8 +187,8 @@ Total                        81         297    33     264
 
 The diagonal entries of Hermitian blocks (17 results, 62 slots) need only
 the real part of their products. Counting those products and the real-by-
-complex products of N at half cost brings the count near 256, but a unit
-with two read ports cannot issue two such products in one cycle, so the
+complex products of N at half cost brings the count near 256. A unit with
+two read ports cannot issue two such products in one cycle, however, so the
 schedule uses the slot count.
 
 6 Schedule
@@ -197,21 +198,22 @@ schedule uses the slot count.
 ----------
 
 The schedule is a modulo schedule with an initiation interval of 64 cycles,
-held as microcode: one word per cycle and unit (operation type, operand
-entries, conjugate flags, accumulator and clear, shift source, destination)
-and one word per cycle for the pivot unit. The sequencer runs 64-cycle
-frames. The tone loaded for frame f runs the words of stage s in frame f+s
-and uses register set f mod 2, so that the factoring of one tone overlaps
-the inversion of the previous ones. Every operation of every tone is issued
-at a fixed cycle, so the arithmetic is independent of traffic. A generated
-table suits a fixed, fully known data flow better than a programmable
-sequencer, and it lets the model run the exact words of the RTL.
+held as microcode. The microcode has one word per cycle and unit (operation
+type, operand entries, conjugate flags, accumulator and clear, shift source,
+destination) and one word per cycle for the pivot unit. The sequencer runs
+64-cycle frames. The tone loaded for frame f runs the words of stage s in
+frame f+s and uses register set f mod 2, so that the factoring of one tone
+overlaps the inversion of the previous ones. Every operation of every tone
+is issued at a fixed cycle, and the arithmetic is therefore independent of
+traffic. A generated table suits a fixed, fully known data flow better than
+a programmable sequencer, and it lets the model run the exact words of the
+RTL.
 
 Each unit has two accumulators, so two sums can interleave on one unit. The
-terms of a sum are issued in order of operand availability. A unit reads
-operand A (U and N values) and operand B (Gram, V and X values) in the issue
-cycle t and runs the stages below, so a result is readable six cycles after
-its last term. The pivot unit writes N ten cycles after it captures a block.
+terms of a sum are issued in order of operand availability. The pivot unit
+writes N ten cycles after it captures a block. A unit reads operand A (U and
+N values) and operand B (Gram, V and X values) in the issue cycle t and runs
+the stages below. A result is readable six cycles after its last term.
 
 =====  ===================================================================
 Cycle  Work
@@ -281,7 +283,7 @@ Units      Capacity   Holds 64     Reason
 schedule keeps the fewest register entries (section 6.4) at one cycle more.
 The Gram read request is issued at frame cycle 60, so that a grant delayed by
 up to two cycles still loads the Gram by the frame start. The pack starts at
-cycle 151 of the tone, the entries are shifted in the next cycle and rounded
+cycle 151 of the tone. The entries are shifted in the next cycle and rounded
 in the one after, and the inverse is written back at cycle 153 (frame cycle
 25 of stage 2).
 
@@ -341,7 +343,13 @@ schedule summary for 3 to 6 units.
        --package rtl/minv_schedule_pkg.sv --check tests/cases/update.gram.hex
    python3 model/minv_schedule.py --sweep
 
-``minv_arith.py`` holds the formats, the pivot unit and the packing,
-``minv_ops.py`` the operations of a tone and their evaluation, and
-``minv_schedule.py`` the scheduler, the register allocation, the microcode,
-its executor and the package writer.
+The files of the model are listed below.
+
+=====================  ============================================================
+File                   Contents
+=====================  ============================================================
+``minv_arith.py``      formats, pivot unit and packing
+``minv_ops.py``        operations of a tone and their evaluation
+``minv_schedule.py``   scheduler, register allocation, microcode, its executor and
+                       the package writer
+=====================  ============================================================
