@@ -123,6 +123,19 @@ $(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb $(LANE_STAMPS)/detail_r
 	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_WORK)/scripts/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route \
 	  DETAILED_ROUTE_HOURS=$(LANE_DRT_HOURS)
 
+# Reroute of the nets that the detailed route's markers name, with repair
+# rounds after it, within its own time budget. It runs a copy of its
+# script for the same reason as the route.
+LANE_REPAIR_HOURS = 1.25
+
+$(eval $(call content_stamp,route_repair,flow/lane/route_repair.tcl,ROUTE_REPAIR_HOURS=$(LANE_REPAIR_HOURS)))
+
+$(LANE_RESULTS)/5_2_repair.odb: $(LANE_RESULTS)/5_2_drt.odb $(LANE_STAMPS)/route_repair.sha
+	@mkdir -p $(LANE_WORK)/scripts
+	cp flow/lane/route_repair.tcl $(LANE_WORK)/scripts/route_repair.tcl
+	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_WORK)/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
+	  ROUTE_REPAIR_HOURS=$(LANE_REPAIR_HOURS)
+
 # Threshold-voltage swaps on the routed lane, timed with the extraction that
 # sign-off uses. A swap keeps the cell's layout and pins, so no net is
 # routed again.
@@ -157,13 +170,14 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 	$(LANE_ORFS) do-gds
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-ci lane-paths lane-picture lane-cts lane-grt lane-drt lane-swap lane-eco lane-eco-route lane-route lane-final lane-gds
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-ci lane-paths lane-picture lane-cts lane-grt lane-drt lane-route-repair lane-swap lane-eco lane-eco-route lane-route lane-final lane-gds
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 lane-drt: $(LANE_RESULTS)/5_2_drt.odb
+lane-route-repair: $(LANE_RESULTS)/5_2_repair.odb
 lane-swap: $(LANE_RESULTS)/5_2_swap.odb
 lane-eco: $(LANE_RESULTS)/5_2_eco.odb
 lane-eco-route: $(LANE_RESULTS)/5_2_eco_route.odb
