@@ -11,16 +11,18 @@ Iliamna-MINV Design Review
 ========
 
 The plan was reviewed before design work against the requirements and the
-plan alone. The review worked concrete cases through it step by step: areas
-and pin counts against the floorplan, timing budgets across the boundaries
-and corners, the clock and power plans, and the hazards of the design
-itself. A fault was reported only with a case that shows it. The plan was
-then fixed, and the Iliamna-MINV Design Plan carries every fix. Finding 13
-was found later, during the design of the lane store. Findings 14 to 17 came
-from a second review of the plan by reading alone, finding 18 from reading
-the reset logic while the testbench was revised, and finding 19 from the
-lane's first global route. They were handled in the same way. The second review also
-restated finding 13 as a case, which the design already handled.
+plan alone. Concrete cases were worked through it step by step: areas and
+pin counts against the floorplan, timing budgets across the boundaries and
+corners, the clock and power plans, and the hazards of the design itself.
+A fault was reported only with a case that shows it. The plan was then
+fixed, and the Iliamna-MINV Design Plan carries every fix.
+
+Finding 13 was found later, during the design of the lane store. Findings
+14 to 17 came from a second review of the plan by reading alone. Finding 18
+came from reading the reset logic while the testbench was revised, and
+finding 19 from the first global route of the lane. They were handled in
+the same way. The second review also restated finding 13 as a case, which
+the design already handled.
 
 A finding is fixed when the plan and the design carry its fix and the test
 or run that covers it is named. Its result stands in the run records. An
@@ -30,8 +32,8 @@ still to be made.
 2 Findings
 ==========
 
-The findings are listed below with their failing case, severity, fix and
-cover. Bench runs are named by their ``+test`` value.
+Bench runs are named by their ``+test`` value. The findings are listed
+below with their failing case, severity, fix and cover.
 
 .. list-table::
    :header-rows: 1
@@ -89,12 +91,12 @@ cover. Bench runs are named by their ``+test`` value.
      - fixed
    * - 5
      - The divider was held by the AXI reset synchronizer, which releases on
-       ``aclk``, so after an AXI reset ``aclk`` never restarted. Held from
-       the ``clk`` side instead, the AXI outputs were unknown or stale
-       during the reset.
+       ``aclk``, so after an AXI reset ``aclk`` never restarted. With the
+       divider held from the ``clk`` side instead, the AXI outputs were
+       unknown or stale during the reset.
      - high
-     - The divider was held only while both resets were asserted, and
-       finding 18 replaces that with a divider that always runs. The AXI
+     - The divider was held only while both resets were asserted. Finding
+       18 replaces that hold with a divider that always runs. The AXI
        handshake outputs and ``irq`` are forced low by the asserted AXI
        reset. The minimum reset lengths are given in ``clk`` cycles.
      - bench ``resets``, ``reset_min`` and ``reset_cdc``, and the
@@ -145,15 +147,16 @@ cover. Bench runs are named by their ``+test`` value.
        about 100 um of its clock pin. The column results are kept as nets,
        since synthesis had merged the chain into one OR at the inner
        column.
-     - Top global route. The overflow fell from 238,647 to 1,973 with the
-       lane pins spread over about 100 um on each side of the clock pin
-       and the spine's cells at a density of 0.35, and the rest lay at the
-       centre channel and the dispatcher (runs top_grt_1 to top_grt_9).
-       The global route of run top_route_5 had an overflow of 1,370, and
-       its detailed route ended with no violation, but the global route
-       took the trunk's width rule off six trunk nets to clear congestion.
-       With other nets kept 0.288 um from the trunk, the overflow rose to
-       3,363 and the detailed route kept 85 markers (run top_clock_3).
+     - Top global route. With the lane pins spread over about 100 um on
+       each side of the clock pin and the spine's cells at a density of
+       0.35, the overflow fell from 238,647 to 1,973 (runs top_grt_1 to
+       top_grt_9). The remaining overflow lay at the centre channel and
+       the dispatcher.
+       In run top_route_5 the global route had an overflow of 1,370 and the
+       detailed route ended with no violation. That global route took the
+       trunk's width rule off six trunk nets to clear congestion. With
+       other nets kept 0.288 um from the trunk, the overflow rose to 3,363
+       and the detailed route kept 85 markers (run top_clock_3).
      - open
    * - 10
      - The farthest column tap is 735 um from the west clock pin. At about
@@ -167,13 +170,13 @@ cover. Bench runs are named by their ``+test`` value.
        230 ps lane and 10 ps margin, with SLVT repeaters.
      - Clock table (flat insertion and spread per instance at SS and FF).
        The routed top of run top_route_3 reaches the lane pins at 749 to
-       885 ps at SS, with the trunk detoured by the spine's congestion,
-       and the lane's own tree takes about 400 ps (runs lane_cts_2 and
+       885 ps at SS, with the trunk detoured by the spine's congestion.
+       The lane's own tree takes about 400 ps (runs lane_cts_2 and
        lane_tree_3). With the trunk routed alone at its width, the lane
        pins are reached at 572 to 593 ps and then 554 to 573 ps (runs
-       top_clock_1 and top_clock_2), and at 405 to 410 ps with other nets
-       kept clear of the trunk on a route with 85 markers (run
-       top_clock_3). The lane's hub tree takes 308 to 396 ps (run
+       top_clock_1 and top_clock_2). With other nets kept clear of the
+       trunk, on a route with 85 markers, they are reached at 405 to 410 ps
+       (run top_clock_3). The lane's hub tree takes 308 to 396 ps (run
        lane_grt_9).
      - open
    * - 11
@@ -185,14 +188,14 @@ cover. Bench runs are named by their ``+test`` value.
        registers, so they arrive early. The lane size includes the hold
        repair.
      - Hold-buffer area script at both levels. The lane had 2.69% of its
-       cell area after its first tree (run lane_cts_1), 15,128 hold
-       buffers after its third tree (run lane_cts_3) and 2.66% when routed
-       (run lane_route_4). With the scan chains reordered by tree leaf and
-       the hub tree, the frozen lane has 6,645 hold buffers (run
-       lane_grt_9). The top had 3,105 hold buffers (run top_route_3) and
-       16.08% of its cell area when routed (run top_signoff_3), and has
-       14.58% with the scripted trunk, without a GDS (runs top_clock_2 and
-       top_clock_3).
+       cell area in hold buffers after its first tree (run lane_cts_1),
+       15,128 hold buffers after its third tree (run lane_cts_3) and 2.66%
+       when routed (run lane_route_4). With the scan chains reordered by
+       tree leaf and the hub tree, the frozen lane has 6,645 hold buffers
+       (run lane_grt_9). The top had 3,105 hold buffers (run top_route_3)
+       and 16.08% of its cell area when routed (run top_signoff_3). With
+       the scripted trunk it has 14.58%, without a GDS (runs top_clock_2
+       and top_clock_3).
      - open
    * - 12
      - 48 SRAMs at 3 mW and the clocks of about 46,000 flops over
@@ -200,12 +203,12 @@ cover. Bench runs are named by their ``+test`` value.
        a 2.0% share, while a lane's own drop of about 0.15% used little of
        its 1.0%.
      - medium
-     - The limit was split 2.6% top and 0.4% lane, and several feed points
+     - The limit was split 2.6% top and 0.4% lane. Several feed points
        stand under each bump pad. Revision 12a sets 1.8% top and 1.2% lane.
      - ``signoff`` ir at both levels and the summed-drop script. The lane
        reads 0.86% against its revised share of 1.2% (run lane_signoff_5),
-       the top 1.20% (run top_signoff_3) and the sum 2.03%. The final
-       databases are still to come.
+       the top reads 1.20% (run top_signoff_3) and the sum is 2.03%. The
+       final databases are still to come.
      - open
    * - 13
      - With "read by the sequencer" as the only condition for accepting a
@@ -220,17 +223,17 @@ cover. Bench runs are named by their ``+test`` value.
      - bench ``sof`` (``gram_sof`` cases)
      - fixed
    * - 14
-     - A one-bit update parity aliased. Update N completes, update N+1 is
-       restarted by ``gram_sof`` after 100 Grams, and in update N+2 tone 500
-       still held its inverse of update N with the parity of the current
-       update, so it read as ready until its new Gram arrived. Lanes also
-       learned a new parity only with their own first Gram.
+     - A one-bit update parity aliased. Update N completed, and update N+1
+       was restarted by ``gram_sof`` after 100 Grams. In update N+2, tone
+       500 still held its inverse of update N with the parity of the
+       current update, so it read as ready until its new Gram arrived.
+       Lanes also learned a new parity only with their own first Gram.
      - high
      - The start of every update clears the state bit of every slot in
-       every lane, one cycle ahead of the first beat and exactly ordered
-       against the weight requests. Grams of older updates still in the
-       lane are stale, and their inverses neither set the bit nor count as
-       done.
+       every lane. The clear comes one cycle ahead of the first beat and is
+       exactly ordered against the weight requests. Grams of older updates
+       still in the lane are stale, and their inverses neither set the bit
+       nor count as done.
      - bench ``sof`` and ``weights`` (reads of slots of an update two back,
        reads at the edge of ``gram_sof``)
      - fixed
@@ -249,8 +252,8 @@ cover. Bench runs are named by their ``+test`` value.
      - With asynchronous assertion, ``axi_rst_n`` falling just before an
        ``aclk`` edge during a settings write reached the synchronous resets
        of some ``aclk`` registers at that edge and not others, while the
-       running core sampled them. ``rst_n`` alone did the same to the
-       status and ``irq`` logic.
+       running core sampled those registers. ``rst_n`` alone did the same
+       to the status and ``irq`` logic.
      - high
      - Both resets are synchronized into ``clk`` at assertion and release.
        The ``aclk`` registers take the AXI reset through one ``aclk``
@@ -260,8 +263,8 @@ cover. Bench runs are named by their ``+test`` value.
        every phase of ``aclk``)
      - fixed
    * - 17
-     - The plan gave no rule for loading the core's copy of ``TONES``. Any
-       natural choice either let a core reset alone leave the core on the
+     - The plan gave no rule for loading the core's copy of ``TONES``. Each
+       obvious choice either let a core reset alone leave the core on the
        default count while ``TONES`` read another, or let an AXI reset
        alone change the core's count.
      - medium
@@ -303,8 +306,8 @@ cover. Bench runs are named by their ``+test`` value.
 =====================================
 
 The first full pass through routing and sign-off measured the design
-against the plan's budgets. Three budgets were revised on those figures,
-listed below. No target of the specification was eased.
+against the budgets of the plan. No target of the specification was eased.
+The three budgets revised on those figures are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +322,7 @@ listed below. No target of the specification was eased.
        The pass measured 1.20% at the top (run top_signoff_3, on the top
        of run top_route_5) and 0.86% in a lane at a cluster of clock
        buffers (run lane_signoff_2, on the lane of run lane_route_4). The
-       sum was 2.03% on VSS. The lane failed its share of 0.4% while the
+       sum was 2.03% on VSS. The lane failed its share of 0.4%, while the
        sum held.
      - The limit is split 1.8% top and 1.2% lane, still 3% in all.
      - ``signoff`` ir at both levels and the summed-drop script on the
@@ -327,11 +330,11 @@ listed below. No target of the specification was eased.
    * - 1a
      - With six multiply-accumulate units, the only count that holds 64
        cycles a tone, the lane synthesized at 217,187 to 222,411 cells
-       against 27,000 planned, so the ceiling of 54,000 could never be met,
+       against 27,000 planned. The ceiling of 54,000 could never be met,
        and the strip grew from 846 um to 1,478 um.
      - The planned lane size is 220,000 cells and the ceiling twice that.
-       Both outlines are fixed at RTL freeze as constants, no longer
-       derived from each synthesis, and each level's die area is bounded.
+       Both outlines are fixed at RTL freeze as constants instead of being
+       derived from each synthesis. The die area of each level is bounded.
      - ``signoff`` size and the die-area goals at both levels, and the
        floorplan script's outline items
    * - 10a
@@ -339,14 +342,17 @@ listed below. No target of the specification was eased.
        643 ps at SS. Flat insertion was 1,381 ps and the spread 506 ps
        (runs flat_final_1 and flat_final_2).
      - The flat targets stand. The trunk becomes a scripted buffered tree
-       with equal wire to each tap and no balancing chain on the trunk,
-       the divider is clocked from the column 0 tap's branch, and the
+       with equal wire to each tap and no balancing chain on the trunk.
+       The divider is clocked from the branch of the column 0 tap. The
        insertion split is derived again for the real strip.
      - clock table at SS and FF after each closure run, with three
        recorded attempts before a miss is listed
 
-A further review, on the requirements, the plan and the measured figures
-alone, read the revisions above. Its findings and their resolution
+4 Review of the revisions
+=========================
+
+A further review read the revisions of section 3 against the requirements,
+the plan and the measured figures alone. Its findings and their resolution
 are listed below.
 
 .. list-table::
@@ -366,9 +372,9 @@ are listed below.
        router also dropped the trunk's width rule on 6 or 7 of its 16 nets.
      - high
      - The trunk is pre-routed at its legal width on reserved spine
-       tracks. The target stands with three recorded attempts, and a
-       smaller lane, from the area recovery after release 1.0, is the
-       lever that remains.
+       tracks. The target stands with three recorded attempts. A smaller
+       lane, from the area recovery after release 1.0, is the lever that
+       remains.
      - Clock table at SS and FF after each attempt. The lane pins are
        reached at 572 to 593, 554 to 573 and 405 to 410 ps at SS (runs
        top_clock_1 to top_clock_3). The extraction gives the wide trunk a
@@ -390,7 +396,7 @@ are listed below.
        660,000 synthesized cells passes the size check, and the unit count
        explains only about 37,000 of the 190,000 cells over the estimate.
      - medium
-     - The design is off its estimate with its sizing parameter in range,
+     - The design misses its estimate with its sizing parameter in range,
        so the planned size is corrected as the specification allows. The
        Iliamna-MINV Design Plan states the size by unit and its causes in
        section 2.2, and area recovery is the first work after release 1.0.

@@ -23,9 +23,9 @@ store of six ``fakeram_256x128`` SRAMs, so 48 SRAMs are placed in all.
 The ports, registers and behaviour at the boundary are given in the
 Iliamna-MINV Interface Specification. The arithmetic of the lane, its
 operation count and its schedule are given in the Iliamna-MINV Reference
-Model. This plan gives the structure, floorplan and clocking of both levels
-and derives their budgets from the targets of section 5. Every figure in it
-is planned unless it names the run that measured it.
+Model. The budgets of both levels are derived here from the targets of
+section 5. A figure in this plan is planned unless it names the run that
+measured it.
 
 2 Data flow
 ===========
@@ -72,8 +72,8 @@ Unit                     Function
 2.2 Lane units
 --------------
 
-A lane contains the units below. ``MAC_UNITS`` (planned 4, range 3 to 6) is
-the parameter that sizes the lane.
+A lane contains the units below. ``MAC_UNITS`` (planned 4, range 3 to 6)
+is the parameter that sizes the lane.
 
 ==================  =======================================================================
 Unit                Function
@@ -91,9 +91,8 @@ Unit                Function
 
 The planned lane of 27,000 cells assumed four small multiply-accumulate
 units. Six units are the only count in the range that holds 64 cycles a tone
-(Iliamna-MINV Design Review, finding 1), and the frozen synthesis has
-219,474 cells (run lane_place_17), listed by unit below. The planned lane
-size is therefore corrected to 220,000 cells, with a ceiling of twice that.
+(section 2.3 and Iliamna-MINV Design Review, finding 1). The frozen
+synthesis has 219,474 cells (run lane_place_17), listed by unit below.
 
 ==================  =========  ==========  =======  =====
 Unit                Instances  Cells each  Cells    Share
@@ -107,34 +106,23 @@ Ports and glue      \-         \-          268      0.1%
 Total                                      219,474
 ==================  =========  ==========  =======  =====
 
-The size follows from the register file and from the size of each unit
-more than from the unit count. The register file keeps two tone sets of
-the working matrix in flops (8,728 flops and 3,840 cells of kept
-registers) with the read multiplexers of every unit's operand ports. Each
-multiply-accumulate unit is fully pipelined for 833 ps, with 958 flops,
-and the reciprocal is a pipelined table seed with Newton-Raphson steps.
-Four units would still give about 182,000 cells. Area recovery of the
-lane, with its own design review, is the first work after release 1.0.
+The planned lane size is therefore corrected to 220,000 cells, with a
+ceiling of twice that.
 
-2.3 Schedule
-------------
+The size follows from the register file and from the size of each unit more
+than from the unit count. The register file keeps two tone sets of 100
+complex entries of the working matrix in flops (8,728 flops and 3,840 cells
+of kept registers). It has twelve read ports and contains the read
+multiplexers of every unit's operand ports. Each multiply-accumulate unit is
+fully pipelined for 833 ps, with 958 flops, and carries four 20 x 10
+multipliers on each half of its operands. The reciprocal is a pipelined
+table seed with Newton-Raphson steps. Four units would still give about
+182,000 cells. Area recovery of the lane, with its own design review, is the
+first work after release 1.0.
 
-A direct count of the method gives about 330 complex products per tone,
-which four units cannot issue in 64 cycles. The schedule therefore computes
-only the upper triangle of the inverse and counts real diagonal terms and
-real-by-complex scaling at their reduced cost, which brings the count near
-256 products. ``MAC_UNITS`` is the smallest value in its range that holds
-64 cycles per tone, including the Gram load, the pack of the inverse and two
-cycles of store-grant delay (section 2.4). The schedule of the Iliamna-MINV
-Reference Model issues 297 unit-cycles of work a tone. Three and four units
-cannot hold 64 cycles, and five units fit the work but not the register
-lifetimes of two tone sets, so ``MAC_UNITS`` is 6, and only that value was
-synthesized. The budget of 64 cycles wins over the cell estimate, and the
-lane size below follows from the first synthesis at 6 units.
-
-The synthesis of the re-pipelined lane in run lane_place_2b gave the counts
-below (Yosys, ASAP7, scan flops swapped in, before placement). The first
-synthesis, before the unit pipelines were deepened, gave 229,844 cells.
+The first synthesis at six units, before the unit pipelines were deepened,
+gave 229,844 cells. The re-pipelined lane of run lane_place_2b gave the
+counts below (Yosys, ASAP7, scan flops swapped in, before placement).
 
 =================  ==========  ==========
 Unit               Cells       Area, um2
@@ -147,22 +135,36 @@ Unit               Cells       Area, um2
 Lane               217,187     27,000
 =================  ==========  ==========
 
-The store row holds its six SRAM wrappers and clock gates, without the
-macros. The lane total holds 268 cells of the lane's own port and reset
-registers.
+The store row contains its six SRAM wrappers and clock gates, without the
+macros. The lane total includes 268 cells of the lane's own port and reset
+registers. This lane is 8 times the estimate of 27,000 cells. Its size
+misses the estimate of the requirements and passes the corrected ceiling of
+440,000 cells (run lane_signoff_5).
 
-The lane is 8 times the estimate of 27,000 cells. The register file holds
-two tone sets of 100 complex entries in flops with twelve read ports, and
-each unit carries four 20 x 10 multipliers on each half of its operands.
-This size is a miss against the estimate of the requirements, and it passes
-the corrected ceiling of 440,000 cells (run lane_signoff_5).
+2.3 Schedule
+------------
+
+A direct count of the method gives about 330 complex products per tone,
+which four units cannot issue in 64 cycles. The schedule therefore computes
+only the upper triangle of the inverse and counts real diagonal terms and
+real-by-complex scaling at their reduced cost, which brings the count near
+256 products. ``MAC_UNITS`` is the smallest value in its range that holds
+64 cycles per tone, including the Gram load, the pack of the inverse and two
+cycles of store-grant delay (section 2.4).
+
+The schedule of the Iliamna-MINV Reference Model issues 297 unit-cycles of
+work a tone. Three and four units cannot hold 64 cycles. Five units fit the
+work but not the register lifetimes of two tone sets, so ``MAC_UNITS`` is 6,
+and only that value was synthesized. The budget of 64 cycles takes
+precedence over the cell estimate, and the lane size of section 2.2 follows
+from the first synthesis at 6 units.
 
 The four pivot reciprocals of a tone form a serial chain through the Schur
 complements. The chain of one pivot holds only the determinant, the
 reciprocal and the update of the next pivot block. The adjugate terms of the
 next pivot block are issued ahead of the reciprocal, and the rest of the
-Schur update and the inversion of the previous tone fill the multipliers
-meanwhile. The factoring of a tone, all four reciprocals included, must
+Schur update and the inversion of the previous tone fill the multipliers in
+the meantime. The factoring of a tone, all four reciprocals included, must
 finish within 64 cycles. A pivot block that fails the acceptance test is
 clamped to a floor and counted, and the tone is still written. The floor,
 the operation count and the schedule are given in the Iliamna-MINV Reference
@@ -218,8 +220,8 @@ Interface Specification, sections 4.2, 5.3 and 5.4.
 
 The request and response paths have a fixed depth from every lane, so the
 farthest lane adds no stage. A request transferred at edge t is held in the
-request register from edge t, the first beat leaves the output register at
-edge t+7 and is transferred at edge t+8. The stages are listed below, with
+request register from edge t. The first beat leaves the output register at
+edge t+7 and is transferred at edge t+8. The stages are listed below with
 the approximate longest wire into each register, which follows from the
 floorplan of section 6.
 
@@ -279,11 +281,11 @@ old contents on a read of the written address.
 and enters at the west edge. ``aclk`` is ``clk`` divided by two (600 MHz),
 made by ``minv_clkdiv`` near the west end of the spine. The divider runs
 whenever ``clk`` runs, through both resets (Iliamna-MINV Design Review,
-finding 18). ``aclk_phase`` is a ``clk`` output, high in
-the cycle that ends on a rising edge of ``aclk``. The two clocks are timed
-together as synchronous clocks, and ``aclk`` is defined as a clock generated
-from ``clk`` at the divider's output. The AXI4-Lite ports and ``irq`` are
-timed against ``aclk``.
+finding 18). ``aclk_phase`` is a ``clk`` output, high in the cycle that ends
+on a rising edge of ``aclk``. The two clocks are timed together as
+synchronous clocks, and ``aclk`` is defined as a clock generated from
+``clk`` at the divider's output. The AXI4-Lite ports and ``irq`` are timed
+against ``aclk``.
 
 4.2 Resets
 ----------
@@ -294,16 +296,16 @@ assertion and the release, so that no running domain sees a reset edge
 between its clock edges (Iliamna-MINV Design Review, finding 16). The
 ``aclk`` registers take the AXI4-Lite reset from there through one ``aclk``
 register, which also gates the AXI4-Lite outputs one edge before the
-registers behind them reset. All other registers reset synchronously or have no
-reset, so every functional register has a scan equivalent. The core reset
-reaches the lanes through registered stages at the spine centre, the column
-taps and the lane edge. The effect of each reset and the minimum lengths are
-given in the Iliamna-MINV Interface Specification, section 7.2.
+registers behind them reset. All other registers reset synchronously or
+have no reset, so every functional register has a scan equivalent. The core
+reset reaches the lanes through registered stages at the spine centre, the
+column taps and the lane edge. The effect of each reset and the minimum
+lengths are given in the Iliamna-MINV Interface Specification, section 7.2.
 
 4.3 Modes
 ---------
 
-The two modes are listed below.
+The design has the two modes listed below.
 
 =========  =========  =========  ===============================================================
 Mode       ``clk``    ``aclk``   Settings
@@ -316,9 +318,10 @@ Mode       ``clk``    ``aclk``   Settings
 The flow replaces the registers with scan flops and stitches the chains by
 location with the project's own script, because the stock scan commands do
 not serve ASAP7. Each lane has four chains of its own. The ``aclk``
-registers of the top have a chain with ports timed on ``aclk``, no chain
-changes clock, and the divider stays off the chains so that it divides in
-shift. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``minv_icg``.
+registers of the top have a chain with ports timed on ``aclk``, and no chain
+changes clock. The divider stays off the chains so that it divides in shift.
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+``minv_icg``.
 
 5 Targets
 =========
@@ -362,16 +365,21 @@ the south edge and 1.08 um below the north edge, which puts the rows and the
 SRAM pins on grid. Every run, the top's floorplan and the lane's abstract
 take the outline from one settings file of the flow, and the floorplan
 script holds the placed lane and the strip to it. The outline was sized so
-that cells, taps and SRAMs fill 53% of the core, as follows.
+that cells, taps and SRAMs fill 53% of the core, as derived below.
 
-* SRAMs: 6 x 16.72 x 84.0 = 8,427 um2.
-* Cells: 29,446 um2 after synthesis with scan flops (synthesis of run
-  lane_route_4).
-* Taps and end caps: about 18,800 of 0.0146 um2, one every 25 um in each
-  row and one at each end of each row segment = 274 um2.
-* Core: (8,427 + 29,446 + 274) / 0.53 = 71,975 um2. At 1.75:1 the core is
-  354.9 x 202.8 um, rounded to whole sites and row pairs 355.104 x
-  203.040 um, and the die with its margins is 355.968 x 206.280 um.
+=================  =========  ==============================================
+Part               Area, um2  Basis
+=================  =========  ==============================================
+SRAMs              8,427      6 x 16.72 x 84.0 um
+Cells              29,446     synthesis of run lane_route_4, with scan flops
+Taps and end caps  274        about 18,800 of 0.0146 um2, one every 25 um in
+                              each row and one at each end of each row
+                              segment
+Core               71,975     (8,427 + 29,446 + 274) / 0.53
+=================  =========  ==============================================
+
+At 1.75:1 the core is 354.9 x 202.8 um, rounded to whole sites and row pairs
+355.104 x 203.040 um, and the die with its margins is 355.968 x 206.280 um.
 
 The frozen synthesis, with the round stage of section 9, has 29,083 um2 of
 cells, so it fills the fixed core at 52.4%.
@@ -418,8 +426,8 @@ and the channels.
   which makes the column channels 9.98 to 10.03 um.
 * Height: south margin 4 + lane 206.28 + spine 12 + lane 206.28 + north
   margin 4 = 432.56 um, rounded up to 432.81 um (whole rows).
-* Ratio: 1,478 / 433 = 3.4:1. Area: 639,638 um2, of which the lanes take
-  8 x 73,429 = 587,431 um2.
+* Ratio: 1,478 / 433 = 3.4:1.
+* Area: 639,638 um2, of which the lanes take 8 x 73,429 = 587,431 um2.
 
 The strip is fixed at RTL freeze with the lane outline.
 
@@ -439,14 +447,16 @@ the spine hold ``minv_axil_regs``, ``minv_clkdiv`` and the reset
 synchronizers. The dispatcher and the weight read path belong at the spine
 centre, with their pin registers at the north and south ends of the centre
 channel (x = 733.97 to 743.95 um), through which the Gram bus enters and the
-weight bus leaves. In the global route of run top_grt_9 the dispatcher had
-packed itself into the spine at x = 450 to 500 um, and at a placement
-density of 0.35 it spreads along the spine instead. In the top of run
-top_clock_2 its column 3 valid registers stand 240 to 310 um from the pins
-of lanes 6 and 7 (read in run top_place_7). The top's synthesis on the main
-line has 6,403 cells, and the placement of run top_clock_2 holds 11,275
-cells in 1,560 um2 without fill and taps (both read in run top_place_7). The
-strip has about 51,600 um2 of spine, channels and margins.
+weight bus leaves. The strip has about 51,600 um2 of spine,
+channels and margins.
+
+The dispatcher had packed itself into the spine at x = 450 to 500 um, and at
+a placement density of 0.35 it spreads along the spine instead (global route
+of run top_grt_9). In the top of run top_clock_2 its column 3 valid
+registers stand 240 to 310 um from the pins of lanes 6 and 7. The top's
+synthesis on the main line has 6,403 cells, and the placement of run
+top_clock_2 contains 11,275 cells in 1,560 um2 without fill and taps. These
+three figures were read in run top_place_7.
 
 East-west wiring of the top must stay in the spine, because top signals
 cross the lanes only on M7, which runs north-south. Each half of the spine
@@ -493,17 +503,17 @@ SoC's bumps, with several feed points under each bump pad.
 =================
 
 The ``clk`` pin is at the middle of the west edge, in line with the spine.
-The lane clock pins face the spine at the column centres, x = 190, 556, 922
-and 1,288 um, so the farthest tap is 1,288 um of wire from the pin. The
+The lane clock pins face the spine at the column centres (x = 190, 556, 922
+and 1,288 um), so the farthest tap is 1,288 um of wire from the pin. The
 distances of the first plan, for a strip of 846 um, no longer hold.
 
-The top clock is a trunk that the project's own script builds, not the
-tree builder's balancing. Its buffers are placed by query along the spine,
-at a spacing derived from the trunk's resistance and capacitance, and it is
-pre-routed on M6 at three times the minimum width and twice the spacing,
-on tracks reserved in the spine. Each column tap is reached over the same
-length of wire, about 1,288 um, and the trunk itself carries no delay
-chain. Each tap drives the clock pins of the two mirrored lanes of its
+The top clock is a trunk built by the project's own script rather than by
+the balancing of the tree builder. Its buffers are placed by query along the
+spine, at a spacing derived from the trunk's resistance and capacitance, and
+it is pre-routed on M6 at three times the minimum width and twice the
+spacing, on tracks reserved in the spine. Each column tap is reached over
+the same length of wire, about 1,288 um, and the trunk itself carries no
+delay chain. Each tap drives the clock pins of the two mirrored lanes of its
 column and the spine registers near it. Spine registers that exchange data
 with a lane are clocked from that lane's tap, so a lane boundary sees the
 spread of one tap only.
@@ -520,14 +530,15 @@ Inside a lane the flow builds the tree from the lane clock pin, with the
 clock gates at the root level and the SRAM clock pins taken one level
 early. After the tree the scan chains are reordered so that the flops of
 one leaf follow each other (section 8.4). The lane's abstract carries its
-measured insertion, so that the top balances to it. The first pass kept
-the tree builder's own arrangement, which puts the SRAM clock pins and the
-clock gates on a tree of their own, balanced against the register tree
-with delay buffers (run lane_cts_1). With 20,825 flops in the lane, against
-about 5,500 planned, that tree measured about 440 ps from the lane clock pin
-at SS with placement parasitics. The top reached the lane clock pins at 619
-to 643 ps, and the flat insertion was 1,381 ps (runs flat_final_1 and
-flat_final_2).
+measured insertion, so that the top balances to it.
+
+The first pass kept the arrangement of the tree builder, which puts the SRAM
+clock pins and the clock gates on a tree of their own, balanced against the
+register tree with delay buffers (run lane_cts_1). With 20,825 flops in the
+lane, against about 5,500 planned, that tree measured about 440 ps from the
+lane clock pin at SS with placement parasitics. The top reached the lane
+clock pins at 619 to 643 ps, and the flat insertion was 1,381 ps (runs
+flat_final_1 and flat_final_2).
 
 8 Budgets
 =========
@@ -588,22 +599,24 @@ of a minimum-width wire (about 12.8 ohm/um), and its capacitance follows
 the wires near it. With other nets' M4 and M6 kept 0.288 um from the trunk
 it measures 0.10 fF/um and 0.29 ps/um at SS, against 0.40 ps/um with the
 router's own spacing (runs top_clock_2 and top_clock_3). At 0.29 ps/um the
-trunk takes about 373 ps, 63 ps above its share. The trunk script now keeps
-other nets 0.192 um away on M6 and 0.2 um on M4, with which the top has
-not yet been routed to the end.
+trunk takes about 373 ps, 63 ps above its share. The route of record keeps
+other nets' M6 clear of the whole trunk and their M4 clear of its root run
+only, because M4 keep-outs along the west half took spine tracks that the
+lanes' pin fields need. The trunk then measures 0.32 ps/um, and the lane
+clock pins are reached at 447 to 458 ps at SS (run top_route_13).
 
 The lane share covers a tree from the lane clock pin to about 21,000 flops
 and six SRAM clock pins, the farthest about 380 um of wire away (178 um
 along the edge and 203 um deep), with the clock gates at the root level.
-About six buffer levels are needed, so 230 ps is near the tree's floor and
-the total has no margin beyond the 10 ps above. A smaller lane shortens
-the strip and the trunk by about 21 ps for each 100 um, which is the lever
+About six buffer levels are needed, so 230 ps is near the floor of the tree,
+and the total has no margin beyond the 10 ps above. A smaller lane shortens
+the strip and the trunk by about 21 ps for each 100 um. That is the lever
 left after release 1.0.
 
-The skew limit of 100 ps holds flat over every register and SRAM clock pin,
-per clock. The plan gives each lane's own spread, the early SRAM clock pins
-included, 70 ps, and leaves 30 ps for the differences between the taps and
-between a tap's lanes and its spine registers.
+The skew limit of 100 ps applies flat, per clock, over every register and
+SRAM clock pin. Each lane's own spread, the early SRAM clock pins
+included, is allotted 70 ps. The remaining 30 ps cover the differences between
+the taps and between the lanes of a tap and its spine registers.
 
 ``aclk`` passes through the divider register, so its flat insertion from
 the ``clk`` pin includes the divider's clock-to-output. Its limit of 714 ps
@@ -613,12 +626,12 @@ leaves 714 - 595 = 119 ps for the divider and its output buffer above the
 8.3 Static IR drop
 ------------------
 
-The drop of the two levels adds, so the 3% limit is shared between them. The
-power that the grid must carry is estimated below at the typical corner
-(0.7 V). A flop's clock pin costs about 1 fJ a cycle in the library, which
-gives 54 mW for 46,000 flops at 1.2 GHz, and the clock buffers and wire add
-about 30%. The logic is taken at 0.1 toggles per gate per cycle and 1.5 fJ
-per toggle.
+The drops of the two levels add, so the 3% limit is shared between them.
+A flop's clock pin costs about 1 fJ a cycle in the library, which gives
+54 mW for 46,000 flops at 1.2 GHz, and the clock buffers and wire add about
+30%. The logic is taken at 0.1 toggles per gate per cycle and 1.5 fJ per
+toggle. The power that the grid must carry is estimated below at the
+typical corner (0.7 V).
 
 =====================================  ============
 Part                                   Estimate
@@ -633,16 +646,16 @@ The total is about 350 mA at 0.7 V, fed at about 17 x 5 = 85 bump sites on
 the 50 um pitch, about 4 mA at each site for each rail. The top grid carries
 the whole current from the feed points down through M9, M8 and M7 to the
 lanes' M6 pins. A lane draws about 30 mW (18 mW of SRAMs and about 12 mW of
-logic and clock), and its current only goes from the M6 straps down to the
-rails, since the top's M7 straps meet them all over the lane.
+logic and clock). Its current only goes from the M6 straps down to the
+rails, because the top's M7 straps meet them all over the lane.
 
-The design review estimated about 2.2% for the top and about 0.15% for a
-lane. The sign-off of the first full pass measured 1.20% at the top (run
-top_signoff_3, on the top of run top_route_5) and 0.86% in a lane at a
-cluster of clock buffers (run lane_signoff_2, on the lane of run
-lane_route_4). The summed drop was 2.03% on VSS. Run lane_signoff_5
-measured the lane again at 0.86%. The split below follows the measured
-figures and keeps the sum at 3%.
+The Iliamna-MINV Design Review (finding 12) estimated about 2.2% for the top
+and about 0.15% for a lane. The sign-off of the first full pass measured
+1.20% at the top (run top_signoff_3, on the top of run top_route_5) and
+0.86% in a lane at a cluster of clock buffers (run lane_signoff_2, on the
+lane of run lane_route_4). The summed drop was 2.03% on VSS. Run
+lane_signoff_5 measured the lane again at 0.86%. The split below follows the
+measured figures and keeps the sum at 3%, as listed below.
 
 ==============================  =======  ========  ========
 Level                           Share    At 0.7 V  Measured
@@ -686,14 +699,14 @@ below the taps LVT.
 --------------
 
 At 320 MHz the 4 x 996-tone resource unit holds 3,984 tones. The estimator
-sends no Gram for every second one, which is interpolated, so an update has
-1,992 Grams, 249 per lane. At 64 cycles per tone a lane needs 249 x 64 = 15,936
-cycles, against 13.6 us x 1.2 GHz = 16,320 cycles for one symbol. The Gram
-link needs the same 1,992 x 8 = 15,936 cycles at one beat per cycle, so
+sends no Gram for every second tone, which is interpolated, so an update has
+1,992 Grams, 249 per lane. At 64 cycles per tone a lane needs 249 x 64 =
+15,936 cycles, against 13.6 us x 1.2 GHz = 16,320 cycles for one symbol. The
+Gram link needs the same 1,992 x 8 = 15,936 cycles at one beat per cycle, so
 link and lanes are matched. The remaining 384 cycles must cover the latency
-of the last Gram, from its last beat to its write-back. The testbench's
-workload run measures both figures (``FIGURE update_cycles`` and
-``FIGURE tone_cycles``).
+of the last Gram, from its last beat to its write-back. The workload run of
+the testbench measures both figures (``FIGURE update_cycles`` and ``FIGURE
+tone_cycles``).
 
 9 RTL freeze
 ============
@@ -702,13 +715,13 @@ The RTL is frozen at the sources of the routed lane (run lane_route_4) and
 the routed top (run top_route_5). In the store, the write-back register and
 the weight buffer have one clock gate each. A gate per SRAM slice shortened
 the lane's clock tree on placement, but that lane did not converge in
-global route, so it is not part of the frozen RTL.
+global route, so the gates are not part of the frozen RTL.
 
 A later change of the RTL needs a reason from a report, a review or a
-failing test, which its commit message gives. One such change has been
-made since run lane_route_4. The round stage of the multiply-accumulate
-unit writes its increment as a prefix of AND gates, because the placed
-lane's worst paths ran through the ripple carry that synthesis made of it
-(runs lane_place_15 to 17). The misses that such a change may address,
-such as the lane's placed setup slack and its size, are listed with their
+failing test, and its commit message gives that reason. One such change has
+been made since run lane_route_4. The round stage of the multiply-accumulate
+unit writes its increment as a prefix of AND gates, because the worst paths
+of the placed lane ran through the ripple carry that synthesis made of it
+(runs lane_place_15 to 17). The misses that such a change may address, such
+as the placed setup slack of the lane and its size, are listed with their
 figures among the open items of the sign-off configuration.
