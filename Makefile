@@ -146,7 +146,12 @@ $(eval $(call content_stamp,swap,flow/lane/eco_swap.tcl,$(LANE_SWAP_SETTINGS)))
 $(LANE_RESULTS)/5_2_swap.odb: $(LANE_RESULTS)/5_2_drt.odb $(LANE_STAMPS)/swap.sha
 	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_swap $(LANE_SWAP_SETTINGS)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_swap.odb
+# The routed database that goes on to the fill and the final stages. The
+# swap has not yet been run on the frozen lane, so the detailed route goes
+# on unchanged (LANE_ROUTED=5_2_swap or 5_2_repair selects the others).
+LANE_ROUTED ?= 5_2_drt
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/$(LANE_ROUTED).odb
 	cp $< $(LANE_RESULTS)/5_2_route.odb
 	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
