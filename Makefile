@@ -126,7 +126,7 @@ $(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb $(LANE_STAMPS)/detail_r
 # Reroute of the nets that the detailed route's markers name, with repair
 # rounds after it, within its own time budget. It runs a copy of its
 # script for the same reason as the route.
-LANE_REPAIR_HOURS = 1.25
+LANE_REPAIR_HOURS = 1.0
 
 $(eval $(call content_stamp,route_repair,flow/lane/route_repair.tcl,ROUTE_REPAIR_HOURS=$(LANE_REPAIR_HOURS)))
 
