@@ -19,9 +19,9 @@ AXI4-Lite slave at 600 MHz on ``aclk``, which the block divides from
 Specification, and the floorplan, clocking and budgets are derived in the
 Iliamna-MINV Design Plan.
 
-The physical data of the block are listed below. The outlines are fixed
-settings of the flow, and the placements are those of the databases of
-record, the top of run top_route_5 and the lane of run lane_route_4.
+The outlines are fixed settings of the flow. The placements are those of
+the databases of record, which are the top of run top_route_5 and the lane
+of run lane_route_4. The physical data of the block are listed below.
 
 ====================  ===============================================================
 Item                  Value
@@ -35,10 +35,10 @@ Signal pins           M4 on the west edge, M5 on the north and south edges
 Supply pins           ``VDD`` and ``VSS`` on M9
 ====================  ===============================================================
 
-The lanes stand in four columns on either side of a 12 um horizontal spine,
-the lower row placed R0 and the upper row MX, so that every lane's pins face
-the spine. Lane L stands in column L div 2, in the lower row for even L.
-The lane origins (lower-left corners) are listed below.
+The lanes are placed in four columns on either side of a 12 um horizontal
+spine, the lower row R0 and the upper row MX, so that every lane's pins
+face the spine. Lane L is placed in column L div 2, in the lower row when L
+is even. The lane origins (lower-left corners) are listed below.
 
 ======  ===========  ==========================  ==============================
 Column  x (um)       Lower row, y = 4 um (R0)    Upper row, y = 222.28 um (MX)
@@ -55,10 +55,10 @@ Column  x (um)       Lower row, y = 4 um (R0)    Upper row, y = 222.28 um (MX)
 Every signal pin faces its partner in the SoC. The Gram link is on the north
 edge, the weight requests and data on the south edge, and the clock, resets,
 ``aclk_phase``, AXI4-Lite slave, ``irq`` and scan ports on the west edge.
-The east edge has no signal pin. The positions below were read from the
-final database of run top_route_5 and give the centre of each pin shape,
-along the edge. The bits of a bus are not in order along the edge, so the
-LEF view gives the position of each bit.
+The east edge has no signal pin. The positions in the tables of this
+section were read from the final database of run top_route_5, and each
+gives the centre of a pin shape along the edge. The bits of a bus are not
+in order along the edge, and the LEF view gives the position of each bit.
 
 2.1 North edge
 --------------
@@ -95,12 +95,12 @@ Port                  Bits        Dir  x (um)
 2.3 West edge
 -------------
 
-The west pins are M4 shapes of 0.084 x 0.024 um at x = 0, listed below in
-the order of their lowest position. The ``clk`` pin is 0.4 um long and
-stands at the spine's centre line. Thirty pins stand apart at the
-north-west corner, the top's scan inputs 32 to 35 and the 26 AXI4-Lite
-inputs that the block does not decode (address bits 1 and 0, data bits 31
-to 12 and their strobes).
+The west pins are M4 shapes of 0.084 x 0.024 um at x = 0. The ``clk`` pin
+is 0.4 um long and is placed at the spine's centre line. Thirty pins are
+placed apart at the north-west corner. They are the top's scan inputs 32 to
+35 and the 26 AXI4-Lite inputs that the block does not decode (address bits
+1 and 0, data bits 31 to 12 and their strobes). The west pins are listed
+below in the order of their lowest position.
 
 ===================  ===============  ===  ===================
 Port                 Bits             Dir  y (um)
@@ -161,7 +161,7 @@ The block's static IR-drop analysis feeds the M9 straps at points on a
 50 um pitch that stand for the SoC's bumps, with several points under each
 bump pad. The SoC must connect each rail at every point of that pitch,
 because a sparser connection raises the drop beyond the block's share
-(section 8.4). The drop of the SoC's own grid and package comes on top.
+(section 8.4). The drop of the SoC's own grid and package adds to it.
 
 4 Clocks
 ========
@@ -190,7 +190,7 @@ Every port delay of the block (section 8.1) counts from the register of the
 block nearest the mean clock arrival of the top's registers, which the SDC
 view finds once the clocks are propagated. The SoC must balance its own
 clock tree to that arrival. The mean late arrival at the top's registers is
-listed below (run flat_final_2, estimate).
+an estimate from run flat_final_2 and is listed below.
 
 =========  ==========  =============  =============
 Clock      Registers   At SS (ps)     At FF (ps)
@@ -237,9 +237,9 @@ Specification, section 7.2.
 The block has 36 scan chains, stitched by the flow, so they exist in the
 netlist view only. In the RTL the top's ``scan_out`` bits are driven low.
 Each lane chain passes two registers of the top on the way in and two on the
-way out. The chains are listed below, with the flop counts of the scan shift
-simulation on the databases of record (first pass, runs lane_signoff_2 and
-top_signoff_3).
+way out. The flop counts come from the scan shift simulation of the first
+pass on the databases of record (runs lane_signoff_2 and top_signoff_3).
+The chains are listed below.
 
 =========  ==========================================  =========  ========  ================
 Chains     Registers                                   Flops      Clock     ``scan_out``
@@ -275,7 +275,7 @@ against its own clock.
 The views of both levels are built by ``make views`` into ``build/views/``
 from the final databases (``6_final``) of the lane and the top. None of them
 is kept in the repository. The target reads the databases as they stand and
-never starts a stage of either flow, and ``VIEWS_LANE_WORK`` and
+never starts a stage of either flow. ``VIEWS_LANE_WORK`` and
 ``VIEWS_TOP_WORK`` name the work folders of another run. The views are
 listed below.
 
@@ -462,17 +462,17 @@ Flat total, ``aclk``                            714 ps    1,084.1 ps (FF 618.4) 
 Skew, every register and SRAM clock pin         100 ps    506.0 ps (FF 584.2)        flat_final_2
 ==============================================  ========  =========================  ==================
 
-The top's share is the sum of the trunk (310 ps) and the tap (45 ps) of the
-plan. The lane figures of run flat_final_2 are the earliest and latest
-register of each lane less that lane's clock pin, on the tree that the tree
-builder arranged in the routed lane. The hub tree of run lane_grt_9 was routed
+Every figure of the table is an estimate. The top's share is the sum of
+the trunk (310 ps) and the tap (45 ps) of the Iliamna-MINV Design Plan. The
+lane figures of run flat_final_2 are the earliest and latest register of
+each lane less that lane's clock pin, on the tree that the tree builder
+arranged in the routed lane. The hub tree of run lane_grt_9 was routed
 globally in run lane_grt_12, but its detailed route was stopped (run
 lane_drt_5), so its figure uses placement parasitics. The trunk of run
 top_clock_3 was timed on a route that kept 85 markers. The main line keeps
 M4 out under the trunk's root run only, which freed the spine's M4 beside
-the column 1 pin field, and that trunk was timed on a route with 32
-markers before its repair (run top_route_13). Every figure is an
-estimate.
+the column 1 pin field. That trunk was timed on a route with 32 markers
+before its repair (run top_route_13).
 
 8.4 Static IR drop
 ------------------
@@ -490,8 +490,8 @@ Lane, pins to cells             1.2%    8.4 mV    0.855%              0.832%    
 Sum                             3.0%    21.0 mV   1.937%              2.031%              both above
 ==============================  ======  ========  ==================  ==================  ==============
 
-The top's worst drop is at the delay stages of a spine subtree, at
-(557.7, 216.3) um, and the lane's at a clock buffer at (107.1, 57.2) um.
+The top's worst drop is at the delay stages of a spine subtree at
+(557.7, 216.3) um, and the lane's is at a clock buffer at (107.1, 57.2) um.
 The sum is that of the project's check, which adds the top's drop at the
 lane pins to the lane's own worst drop. Run lane_signoff_5 repeated the
 lane's analysis against the revised share and read 0.86% and 0.83%. The
@@ -527,8 +527,9 @@ SPEF of both levels with the kit's cell libraries and the SRAM's typical
 view, and reduces each lane's SPEF as it is read. The lane clock pin column
 gives the earliest arrival at a leaf pin on the clock net inside each lane,
 and the flat rows cover every sink of the clock. The lanes have no ``aclk``
-sink. The table below is that of run flat_final_2, on the lane of run
-lane_route_4 and the top of run top_route_5. It is an estimate.
+sink. Every figure of the table is an estimate. The table below is that of
+run flat_final_2, on the lane of run lane_route_4 and the top of run
+top_route_5.
 
 =====  ======  ================  ===============  =======  ========  =======  =======
 Clock  Corner  Instance          Lane clock pin   Sinks    Earliest  Latest   Spread
@@ -603,15 +604,23 @@ The items below were not run or not judged.
   timed flat.
 * The top's mutant analysis leaves out its equivalence proofs, which need
   more memory than the machine has. The mutant bars are met without them.
-* The later databases have no sign-off. Run lane_eco_1 wrote no routed
-  database, run lane_grt_12 ended at the global route, the detailed
-  routes of runs lane_drt_5 and lane_drt_6 were stopped or could not be
-  resumed, and that of run lane_drt_7 ran all its rounds to 943
-  violations but wrote nothing. Runs top_route_7 and top_clock_2
-  have no DRC, the route of run top_clock_3 kept 85 markers, run
-  top_route_8 is a trial kept off the main line, and the DRC of the GDS of
-  run top_clock_1 was stopped after 95 minutes without a result. The databases of record stay
-  those of runs lane_route_4 and top_route_5.
+* The later databases have no sign-off. The databases of record stay those
+  of runs lane_route_4 and top_route_5.
+
+The state of the later runs is listed below.
+
+========================  ==================================================================
+Run                       State
+========================  ==================================================================
+lane_eco_1                no routed database written
+lane_grt_12               ended at the global route
+lane_drt_5, lane_drt_6    detailed routes stopped or could not be resumed
+lane_drt_7                all rounds run to 943 violations, nothing written
+top_route_7, top_clock_2  no DRC
+top_clock_3               route kept 85 markers
+top_route_8               trial kept off the main line
+top_clock_1               DRC of the GDS stopped after 95 minutes without a result
+========================  ==================================================================
 
 11 Open items
 =============
@@ -624,16 +633,16 @@ Item                        Figure                                              
 ==========================  ==========================================================================  ===================
 Lane slack                  setup -764.3 ps at SS (6,136 endpoints, 733.3 ns in all), hold -245.7 ps    lane_signoff_2
                             on scan shift paths, pulse width -276.9 ps on 62 gated store clock pins
-Lane slack, frozen RTL      -55.7 ps after the repair at the global route's estimate, detailed route    lane_grt_12
-                            with 943 violations after its last round wrote no database                  lane_drt_7
+Lane slack, frozen RTL      -55.7 ps at the global route's estimate after repair. The detailed route    lane_grt_12
+                            had 943 violations after its last round and wrote no database               lane_drt_7
 Lane electrical             4,270 pins over the slew limit at SS (worst 2.20 ns), 20 over               lane_signoff_2
                             capacitance, ``scan_out[0]`` to ``[3]`` without a port buffer
 Lane clocks                 clock slew 661.8 ps at TT on 267 gated store clock pins                     lane_signoff_2
 Top slack                   setup -483.2 ps at SS (408 of 5,012 endpoints), output -39.0 ps at          top_signoff_3
                             ``wgt_data[142]``, hold -39.5 ps at SS and -186.7 ps at FF
 Top slack, scripted trunk   setup -394.9 ps at SS at the cloned dispatcher gate enables and hold        top_clock_2
-                            -26.0 ps at SS. With the loads on the ungated clock -156.2 ps, but TNS      top_route_8
-                            doubled and hold -94.6 ps at FF, not taken
+                            -26.0 ps at SS. The loads on the ungated clock gave -156.2 ps, but TNS      top_route_8
+                            doubled and hold fell to -94.6 ps at FF, so that change was not taken
 Top electrical              145 pins over the slew limit at SS (worst 3.06 ns at ``_8207_/A``),         top_signoff_3
                             ``scan_out[35]`` without a port buffer
 Top clocks                  port-register skew 90.9 ps against 41.7 ps, clock slew 201.5 ps at TT       top_signoff_3
