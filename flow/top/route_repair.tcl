@@ -130,6 +130,86 @@ foreach net [$block getNets] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Supply via stacks
+# ----------------------------------------------------------------------------
+
+# In the spine, a signal wire left shorted to or too close to the M3 or M4
+# pad of a grid via stack from M2 to M5 cannot be moved by the router, whose
+# tracks there are taken. The stack is removed when its rail keeps another
+# stack of its own within 11 um on the same row, so that the rail stays fed.
+set stack_vias {VIA23 VIA34 VIA45}
+set stack_layers {M2 M3 M4 M5 V2 V3 V4}
+
+set stacks {}
+foreach {marker} [regexp -all -inline -line {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text] {
+  if {![regexp {net:(VDD|VSS)\M} $marker - supply]} {
+    continue
+  }
+  if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\) - \(\s*([-\d.]+),\s*([-\d.]+)\) on Layer (\S+)} \
+        $marker - x1 y1 x2 y2 layer]} {
+    utl::error FLW 62 "Unparsed marker: $marker"
+  }
+  if {[lsearch -exact $stack_layers $layer] < 0} {
+    continue
+  }
+  set left   [expr {round($x1 * $dbu) - 60}]
+  set bottom [expr {round($y1 * $dbu) - 60}]
+  set right  [expr {round($x2 * $dbu) + 60}]
+  set top    [expr {round($y2 * $dbu) + 60}]
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box xMax] < $left || [$box xMin] > $right
+          || [$box yMax] < $bottom || [$box yMin] > $top} {
+        continue
+      }
+      if {[$box getBlockVia] eq "NULL"
+          || [lsearch -exact $stack_vias [string range [[$box getBlockVia] getName] 0 4]] < 0} {
+        continue
+      }
+      set center [list $supply [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[lsearch -exact $stacks $center] < 0} {
+        lappend stacks $center
+      }
+    }
+  }
+}
+
+set removed 0
+foreach stack $stacks {
+  lassign $stack supply x y
+  set here {}
+  set neighbours 0
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set kind [string range [[$box getBlockVia] getName] 0 4]
+      if {[lsearch -exact $stack_vias $kind] < 0} {
+        continue
+      }
+      set box_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set box_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$box_x == $x && $box_y == $y} {
+        lappend here $box
+      } elseif {$kind eq "VIA23" && $box_y == $y && abs($box_x - $x) <= 11 * $dbu} {
+        incr neighbours
+      }
+    }
+  }
+  if {!$neighbours} {
+    utl::warn FLW 63 "$supply stack at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) kept: no other stack on its rail within 11 um."
+    continue
+  }
+  foreach box $here {
+    odb::dbSBox_destroy $box
+  }
+  incr removed
+  utl::info FLW 64 "$supply stack at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) removed: [llength $here] vias, $neighbours stacks left on its rail within 11 um."
+}
+utl::info FLW 65 "Supply via stacks removed: $removed of [llength $stacks] named by markers."
+
 set trunk_nets {}
 foreach net [$block getNets] {
   if {[regexp {^clk_(trunk|tap)_} [$net getName]]} {
