@@ -5,6 +5,7 @@
 set corner $::env(ABSTRACT_CORNER)
 set out    $::env(ABSTRACT_DIR)
 
+# Libraries and design
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
@@ -18,5 +19,6 @@ read_sdc $out/minv_top.views.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# Timing model and abstract
 write_timing_model -library_name minv_top_$corner -cell_name minv_top $out/minv_top_$corner.lib
 write_abstract_lef -bloat_occupied_layers $out/minv_top.lef

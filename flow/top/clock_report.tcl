@@ -1,10 +1,11 @@
 # ============================================================================
-# clock_report.tcl -- clock table and slack of the final top, one corner
+# clock_report.tcl -- final clock table and slack at one corner
 # ============================================================================
 
-# aclk is generated from clk, and with both corners in one session its
-# latency mixes them. This session loads one corner only, as sign-off does,
-# and reads the committed constraints, with no exception of the flow.
+# Design at one corner
+# One corner only is loaded, as in sign-off, with the committed constraints
+# and none of the flow's exceptions. With both corners in one session the
+# latency of aclk, which is generated from clk, mixes the two.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -19,6 +20,7 @@ source [file join [file dirname [info script]] slack.tcl]
 # The arrivals are read pin by pin, so the timing graph is built first.
 sta::worst_slack_cmd max
 
+# Tables and worst paths
 set corner $::env(CORNERS)
 top_clock_table "Final clock arrival at the $corner corner alone, in ps, late and early" \
   $::env(REPORTS_DIR)/6_clock_$corner.rpt

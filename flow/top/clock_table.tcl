@@ -2,8 +2,7 @@
 # clock_table.tcl -- clock arrival at each column tap
 # ============================================================================
 
-# Register clock pins below a clock net, through buffers and clock gates.
-# Lanes are sinks of their own and are left out.
+# Registers below a clock net, lanes excluded
 proc clock_registers_below {net} {
   set found {}
   set nets [list $net]
@@ -45,14 +44,12 @@ proc clock_mean {values} {
   expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
 
-# Late arrival, which the slow corner sets, and early arrival, which the
-# fast corner sets
+# Pin arrivals, late or early
 proc clock_arrivals {pins side} {
   lmap pin $pins {get_property [get_pins $pin] arrival_${side}_rise}
 }
 
-# One line for each tap and one for aclk: the lane pin arrival and the
-# spine register arrivals, late and early
+# Arrival table by tap
 proc top_clock_table {title file} {
   set block [ord::get_db_block]
   set report [open $file w]
@@ -82,6 +79,7 @@ proc top_clock_table {title file} {
       [clock_mean $early] [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
   }
 
+  # aclk registers
   set aclk_net [[[sta::sta_to_db_inst [get_cells -hierarchical *u_aclk_buf]] findITerm Y] getNet]
   set sinks [clock_registers_below $aclk_net]
   set late  [clock_arrivals $sinks max]
@@ -97,9 +95,9 @@ proc top_clock_table {title file} {
   puts [exec cat $file]
 }
 
-# One line for each tap: the late arrival at the tap buffer's input, the
-# distance run from the clk pin through the trunk buffers, and the delay
-# per um over that distance
+# Trunk table by tap
+# The length is summed pin to pin in Manhattan distance, from the tap buffer
+# back through the trunk buffers to the clk pin, not taken from the wire.
 proc top_trunk_table {title file} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]

@@ -15,9 +15,9 @@ proc clock_um {value} {
 # Legal sites
 # ----------------------------------------------------------------------------
 
-# The site nearest (x, y) in um on a row, clear of every fixed or firm
-# instance, for a cell of the given width in DBU. Returns x, y and the
-# row orientation.
+# Free site nearest a point
+# The point is given in um and the cell width in DBU. The site comes back
+# in DBU with its row orientation.
 proc clock_free_site {x y width} {
   set best {}
   foreach row [$::clock_block getRows] {
@@ -57,8 +57,8 @@ proc clock_site_taken {left bottom right top} {
   return 0
 }
 
-# A trunk buffer, fixed at the free site nearest (x, y)
-# Its output net takes the buffer's name with _net, because a Verilog
+# Trunk buffer at a free site
+# The output net takes the buffer's name with _net, because a Verilog
 # netlist can't hold a wire and an instance of the same name.
 proc clock_trunk_buffer {name x y input_net} {
   set inst [odb::dbInst_create $::clock_block $::clock_trunk_master $name]
@@ -75,9 +75,7 @@ proc clock_trunk_buffer {name x y input_net} {
   return $output_net
 }
 
-# One run of the trunk from x_from to x_to along the spine: a buffer at the
-# start and repeaters at equal steps of at most the set spacing. Returns the
-# net of the last piece, which ends at x_to.
+# Trunk run in equal pieces
 proc clock_trunk_run {name input_net x_from x_to} {
   set length [expr {abs($x_to - $x_from)}]
   set pieces [expr {max(1, int(ceil($length / $::env(TOP_TRUNK_SPACING) - 1e-6)))}]
@@ -122,7 +120,7 @@ if {[llength $columns] != 4} {
 }
 set ::clock_spine_y [clock_um [expr {($spine_bottom + $spine_top) / 2}]]
 
-# Tap cells and other fixed cells in the spine, which trunk buffers avoid
+# Fixed cells in the spine
 set ::clock_fixed_boxes {}
 foreach inst [$::clock_block getInsts] {
   set box [$inst getBBox]
@@ -132,7 +130,7 @@ foreach inst [$::clock_block getInsts] {
   }
 }
 
-# Each tap stands between the clock pins of its two lanes.
+# Taps between lane clock pins
 set taps {}
 foreach column $columns {
   set pin_x {}
@@ -146,6 +144,7 @@ set centre    [expr {([lindex $taps 0] + [lindex $taps 3]) / 2.0}]
 set west_half [expr {([lindex $taps 0] + [lindex $taps 1]) / 2.0}]
 set east_half [expr {([lindex $taps 2] + [lindex $taps 3]) / 2.0}]
 
+# Symmetry check
 if {abs(($centre - $west_half) - ($east_half - $centre)) > 1.0
     || abs(($west_half - [lindex $taps 0]) - ([lindex $taps 3] - $east_half)) > 1.0} {
   utl::error FLW 23 "The column taps are not symmetric about the spine centre."
@@ -160,8 +159,7 @@ utl::info FLW 24 [format "Spine at y %.2f um, taps at x %s, centre %.2f um." \
 set clock_port_name [get_full_name [get_property [get_clocks clk] sources]]
 set clock_net [[$::clock_block findBTerm $clock_port_name] getNet]
 
-# The divider register drives the aclk buffer through a chain of single
-# input cells, which is the source of aclk.
+# aclk source, divider to buffer
 set divider_buffer [get_cells -hierarchical *u_aclk_buf]
 set aclk_buffer    [sta::sta_to_db_inst $divider_buffer]
 set aclk_net       [[$aclk_buffer findITerm Y] getNet]
@@ -193,6 +191,7 @@ if {$divider_inst eq ""} {
 }
 set divider_name [$divider_inst getName]
 
+# Column nearest an x position
 proc clock_column_of {x columns} {
   set best {}
   for {set index 0} {$index < [llength $columns]} {incr index} {
@@ -205,6 +204,7 @@ proc clock_column_of {x columns} {
   return [lindex $best 1]
 }
 
+# Mean x of pin instances
 proc clock_mean_x {iterms} {
   set total 0.0
   foreach iterm $iterms {
@@ -214,8 +214,9 @@ proc clock_mean_x {iterms} {
   clock_um [expr {$total / [llength $iterms]}]
 }
 
-# A unit is a subtree that gets its own delay after the tree: the plain
-# registers of a column, or one clock gate with its registers.
+# Sinks by column
+# A unit is a subtree that gets a delay of its own after the tree, either
+# the plain registers of a column or one clock gate with its registers.
 set ::clock_units {}
 set lane_pins {}
 set register_pins {}
@@ -250,8 +251,8 @@ if {$divider_pin eq ""} {
 # ----------------------------------------------------------------------------
 
 # The trunk runs from the west pin to the spine centre, splits into two
-# runs to the centres of the halves and again into one run to each tap, so
-# every tap is reached through the same buffers and lengths of wire.
+# runs to the centres of the halves and again into one run to each tap.
+# Each tap is then reached through the same buffers and lengths of wire.
 set ::clock_trunk_nets {}
 set die_left [clock_um [[$::clock_block getCoreArea] xMin]]
 
@@ -265,10 +266,11 @@ foreach column {0 1 2 3} half {0 0 1 1} start [list $west_half $west_half $east_
     [lindex $half_nets $half] $start [lindex $taps $column]]
 }
 
-# The cells from the divider register to the aclk buffer are the source of
-# aclk. They are fixed side by side and their nets are dont_touch, so that
-# hold repair on the divider's own logic puts no buffers in the clock. The
-# aclk buffer takes the root buffer's drive for its wire to the aclk tree.
+# aclk source placement
+# The cells from the divider register to the aclk buffer are fixed side by
+# side and their nets set dont_touch, so that hold repair on the divider's
+# logic puts no buffers in the clock. The aclk buffer takes the root
+# buffer's drive for its wire to the aclk tree.
 set divider_box [$divider_inst getBBox]
 set_dont_touch [get_nets [lmap net $source_nets {$net getName}]]
 $aclk_buffer swapMaster $::clock_root_master
@@ -291,10 +293,7 @@ foreach inst [concat [list $divider_inst] $source_cells [list $aclk_buffer]] {
 # Taps and branches
 # ----------------------------------------------------------------------------
 
-# Each tap buffer drives the clock pins of its two lanes and one branch
-# buffer. The branch carries the spine registers of the column: one root
-# buffer for its plain registers and the clock gates, which hang on the
-# branch until their delay is inserted.
+# Root buffer at a free site
 proc clock_root_buffer {name x y input_net} {
   set inst [odb::dbInst_create $::clock_block $::clock_root_master $name]
   lassign [clock_free_site $x $y [$::clock_root_master getWidth]] left bottom orient
@@ -308,6 +307,7 @@ proc clock_root_buffer {name x y input_net} {
   return $output_net
 }
 
+# Tap, branch and column root
 set ::clock_tap_nets {}
 foreach column {0 1 2 3} {
   set tap_x   [lindex $taps $column]
@@ -333,8 +333,8 @@ foreach column {0 1 2 3} {
 # West end
 # The divider and the west-end registers take one branch of the column 0
 # tap, so that they share its delay with the lanes of column 0. The
-# divider's own delay is set after the tree, ahead of its clk partners by
-# its clock-to-output and the aclk tree.
+# divider's delay is set after the tree, ahead of its clk partners by its
+# clock-to-output and the aclk tree.
 set west_x [expr {[llength $west_pins] ? [clock_mean_x $west_pins] : [clock_um [$divider_box xMin]]}]
 set west_net [clock_root_buffer clk_west [lindex $taps 0] $::clock_spine_y \
   [$::clock_block findNet clk_branch_0_net]]
@@ -346,6 +346,7 @@ foreach iterm $west_pins {
 dict set ::clock_units registers_west [dict create \
   column 0 root [list clk_west_root A] net [$west_register_net getName]]
 
+# Divider on the west branch
 set ::clock_divider [dict create \
   root [list $divider_name [[$divider_pin getMTerm] getName]] net [$aclk_net getName]]
 $divider_pin disconnect
@@ -353,6 +354,8 @@ $divider_pin connect $west_net
 utl::info FLW 29 [format "Divider register %s and %d west-end registers on the column 0 branch, root at x %.1f um." \
   $divider_name [llength $west_pins] $west_x]
 
+# Clock gates on the branches
+# They hang on the branch until their delay is inserted after the tree.
 dict for {unit fields} $::clock_units {
   if {[string match gate_* $unit]} {
     lassign [dict get $fields root] inst_name pin_name
@@ -362,6 +365,7 @@ dict for {unit fields} $::clock_units {
   }
 }
 
+# Port net check
 if {[llength [$clock_net getITerms]] != 1} {
   utl::error FLW 26 "The clk port net still has [llength [$clock_net getITerms]] loads after the trunk."
 }
@@ -370,10 +374,10 @@ if {[llength [$clock_net getITerms]] != 1} {
 # Trunk routing
 # ----------------------------------------------------------------------------
 
-# Wide M6 at three times the minimum width, with double spacing. The kit
-# forbids an even multiple of the minimum width (M6.W.3). The trunk nets
-# are routed alone with this rule ahead of the global route, where the rule
-# can't be taken off for congestion.
+# Wide M6 at three times the minimum width, because the kit forbids an even
+# multiple of it (M6.W.3), spaced by the 0.072 um that a wire wider than
+# 0.033 um needs. The trunk nets are routed alone with this rule ahead of
+# the global route, where the rule can't be taken off for congestion.
 create_ndr -name clock_trunk -width {M6 0.096} -spacing {M6 0.072}
 
 # No buffers other than the trunk's own

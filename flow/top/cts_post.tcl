@@ -8,6 +8,7 @@ set ::clock_delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
 source [file join [file dirname [info script]] clock_table.tcl]
 source [file join [file dirname [info script]] slack.tcl]
 
+# Late arrival at a pin
 proc clock_arrival {pin_name} {
   get_property [get_pins $pin_name] arrival_max_rise
 }
@@ -23,6 +24,7 @@ set ::clock_heads     {}
 set ::clock_locations {}
 set ::clock_counts    {}
 
+# New chain at a pin
 proc clock_chain {key inst_name pin_name step} {
   set location [[$::clock_block findInst $inst_name] getLocation]
   dict set ::clock_heads $key [list $inst_name $pin_name]
@@ -30,6 +32,7 @@ proc clock_chain {key inst_name pin_name step} {
   dict set ::clock_counts $key 0
 }
 
+# Stage at a chain's head
 proc clock_add_stage {key master} {
   lassign [dict get $::clock_heads $key] inst_name pin_name
   set iterm [[$::clock_block findInst $inst_name] findITerm $pin_name]
@@ -113,15 +116,15 @@ estimate_parasitics -placement
 # Subtree roots
 # ----------------------------------------------------------------------------
 
-# Every load of a branch, the clock gates and their clones included, roots a
-# subtree of spine registers, and so does every load of the west branch.
-# Their target is the mean arrival at the column's lane pins plus the lane
-# insertion. The aclk registers take the column 0 target, so the divider
-# is clocked ahead of the west-end registers by its clock-to-output and
-# the aclk tree.
+# Each load of a branch or of the west branch, clock gates and their clones
+# included, roots a subtree of spine registers. Its target is the mean
+# arrival at the column's lane pins plus the lane insertion. The aclk
+# registers take the column 0 target, which puts the divider ahead of the
+# west-end registers by its clock-to-output and the aclk tree.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Sinks of a root
 proc clock_root_sinks {inst} {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
@@ -133,6 +136,7 @@ proc clock_root_sinks {inst} {
   clock_registers_below [[$inst findITerm Y] getNet]
 }
 
+# Roots and their chains
 set roots {}
 set insertion $::env(LANE_CLOCK_INSERTION)
 foreach column {0 1 2 3} {
@@ -155,10 +159,12 @@ foreach column {0 1 2 3} {
   }
 }
 
+# Targets
 foreach column {0 1 2 3} {
   set target($column) [expr {[clock_mean [lmap pin $lane_pins($column) {clock_arrival $pin}]] + $insertion}]
 }
 
+# Mean arrival at a root's sinks
 proc clock_root_mean {root} {
   clock_mean [lmap pin [dict get $root sinks] {clock_arrival $pin}]
 }
@@ -167,9 +173,9 @@ proc clock_root_mean {root} {
 # Balance
 # ----------------------------------------------------------------------------
 
-# Shared stages go in ahead of each branch while every root of the column
-# is still more than half a stage early. Each root then gets stages of its
-# own until its sinks are within half a stage of the target.
+# Shared stages
+# Stages go in ahead of each branch while every root of the column is still
+# more than half a stage early.
 set stage_delay {}
 set last_mean   {}
 for {set round 0} {$round < 60} {incr round} {
@@ -200,6 +206,7 @@ for {set round 0} {$round < 60} {incr round} {
 }
 set shared_rounds $round
 
+# Root stages to the target
 set stage_delay {}
 set last_mean   {}
 for {set round 0} {$round < 60} {incr round} {
@@ -242,6 +249,7 @@ top_clock_table "Clock arrival after the tree, in ps: late at the slow corner, e
   $::env(REPORTS_DIR)/4_cts_clock.rpt
 top_trunk_table "Trunk at the slow corner, placement estimate" $::env(REPORTS_DIR)/4_cts_trunk.rpt
 
+# Root table
 set report [open $::env(REPORTS_DIR)/4_cts_roots.rpt w]
 puts $report [format "Targets, in ps: %s" [join [lmap column {0 1 2 3} {format "tap %d %.1f" $column $target($column)}] ", "]]
 puts $report [format "Shared stages: %s, root stages: %d" [join $shared /] $total]
@@ -269,13 +277,16 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# With both corners in one session, aclk takes the slow corner's latency up
-# to the divider at the fast corner too, about 250 ps late, and the repair
-# would pad clk to aclk paths for hold misses that sign-off, one corner at a
-# time, does not see. Their hold is left to sign-off, in this flow only.
+# clk to aclk hold
+# Hold from clk to aclk is left to sign-off, in this flow only. With both
+# corners in one session, aclk takes the slow corner's latency up to the
+# divider at the fast corner too, about 250 ps late, and the repair would
+# pad these paths for hold misses that sign-off, one corner at a time, does
+# not see.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
 estimate_parasitics -placement
 
+# Repair and legalization
 repair_timing_helper
 
 detailed_placement

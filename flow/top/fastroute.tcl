@@ -9,10 +9,10 @@ set_routing_layers -signal M2-M7
 set_routing_layers -clock  M5-M6
 
 # Capacities
-# The spine's buses run on M4 and M6. With a quarter of those tracks held
-# back, the global route left 3,900 wires of overflow on them and sent
-# spine nets over the lanes, where the detailed route shorted them to the
-# lanes' M6 straps (run top_route_3). A tenth is held back there.
+# M4 and M6, which carry the spine's buses, hold back a tenth of their
+# tracks. With a quarter held back, the global route left 3,900 wires of
+# overflow on them and sent spine nets over the lanes, where the detailed
+# route shorted them to the lanes' M6 straps (run top_route_3).
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
@@ -22,9 +22,10 @@ set_global_routing_layer_adjustment M7 0.25
 
 # Trunk rule
 # Once the tree exists, the trunk takes its wide rule and spacing in the
-# global route as well. The tap nets keep the default rule. Their wire is
-# the hop of about 6 um to each lane pin, and the global router took the
-# wide rule off all four for congestion even when they were routed alone.
+# global route as well. The tap nets keep the default rule, because the
+# global router took the wide rule off all four for congestion, even when
+# they were routed alone, and their wire is only a hop of about 6 um to
+# each lane pin.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] ne "NULL"} {
   foreach net [$block getNets] {

@@ -27,6 +27,7 @@ if {[llength $lanes] != 8} {
   utl::error FLW 2 "Expected 8 instances of minv_lane, found [llength $lanes]."
 }
 
+# Lane size
 set master      [[lindex $lanes 0 1] getMaster]
 set lane_width  [expr {double([$master getWidth]) / $dbu}]
 set lane_height [expr {double([$master getHeight]) / $dbu}]
@@ -35,10 +36,10 @@ set lane_height [expr {double([$master getHeight]) / $dbu}]
 # Placement
 # ----------------------------------------------------------------------------
 
-# Lane L stands in column L/2, counted from the west. Even lanes form the
-# lower row in R0, odd lanes the upper row in MX, so that the pin edge of
-# every lane faces the spine. place_macro snaps each lane so that its pins
-# sit on the routing tracks, the mirrored ones included.
+# Lane L stands in column L/2 from the west, even lanes below the spine in
+# R0 and odd lanes above it in MX, so that each pin edge faces the spine.
+# place_macro snaps each lane, the mirrored ones included, to put its pins
+# on the routing tracks.
 set row_y(0)       $margin_y
 set row_y(1)       [expr {$margin_y + $lane_height + $spine}]
 set orientation(0) R0

@@ -19,6 +19,7 @@ global_route -allow_congestion -verbose -congestion_iterations 10 \
 
 orfs_write_db $::env(RESULTS_DIR)/3_7_place_grt.odb
 
+# Estimated slack
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -29,12 +30,10 @@ report_tns -max -digits 1
 # Spine demand
 # ----------------------------------------------------------------------------
 
-# Nets whose guides cross the spine at the middle of each column and of each
-# channel, counted by horizontal layer against that layer's tracks in the
-# spine.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Spine and lane columns
 set spine_bottom 0
 set spine_top    [[$block getDieArea] yMax]
 set columns      {}
@@ -52,6 +51,7 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -integer -index 0 $columns]
 
+# Cuts at column and channel middles
 set cuts {}
 for {set column 0} {$column < [llength $columns]} {incr column} {
   lassign [lindex $columns $column] left right
@@ -62,6 +62,7 @@ for {set column 0} {$column < [llength $columns]} {incr column} {
   }
 }
 
+# Horizontal layers up to M7
 set layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL"
@@ -70,6 +71,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# Crossings by cut and layer
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -89,6 +91,7 @@ foreach net [$block getNets] {
   }
 }
 
+# Demand table
 set spine_height [expr {double($spine_top - $spine_bottom) / $dbu}]
 set report [open $::env(REPORTS_DIR)/3_7_place_grt_spine.rpt w]
 puts $report [format "Spine %.2f um high, from y %.2f to %.2f um" $spine_height \

@@ -13,8 +13,9 @@ close $in
 # View written before the lane's tree
 # ----------------------------------------------------------------------------
 
-# Such a view gives the clock pin the load of every lane flop and leaves the
-# insertion out of its arcs. A view from a built tree is copied unchanged.
+# Such a view gives the clock pin the load of all the lane's flops and
+# leaves the insertion out of its arcs. A view from a built tree is copied
+# unchanged.
 if {![regexp {pin\("clk"\)\s*\{[^\}]*?capacitance\s*:\s*([0-9.]+)\s*;} $text -> clock_load]} {
   puts stderr "lane_views: no clock pin capacitance in $in_file"
   exit 1
@@ -31,6 +32,7 @@ if {$clock_load <= $ideal_load} {
 # Arcs shifted by the insertion
 # ----------------------------------------------------------------------------
 
+# Table line shifted by an offset
 proc shift_values {line offset} {
   if {![regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head numbers tail]} {
     puts stderr "lane_views: unexpected table line: $line"
@@ -40,6 +42,7 @@ proc shift_values {line offset} {
   return "$head[join $shifted ,]$tail"
 }
 
+# Arcs and clock pin load
 set pin    ""
 set type   ""
 set table  ""
@@ -76,6 +79,7 @@ foreach line [split $text \n] {
   lappend lines $line
 }
 
+# Edit check
 if {[dict get $counts load] != 1 || [dict get $counts rising_edge] == 0
     || [dict get $counts setup_rising] == 0 || [dict get $counts hold_rising] == 0} {
   puts stderr "lane_views: $in_file does not have the expected clock pin and arcs ($counts)"

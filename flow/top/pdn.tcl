@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strip grid
 # ----------------------------------------------------------------------------
 
-# M9 carries the supply pins, where the SoC's bumps land.
+# Supply pins on M9, where the SoC's bumps land
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 # Cell rails in the spine, channels and margins
@@ -34,6 +34,7 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
+# Connections
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -2,18 +2,18 @@
 # pin_straps.tcl -- north and south pins kept off the M5 straps
 # ============================================================================
 
-# The grid's M5 straps run to the die's north and south edges, on the layer
-# of the pins there. Pin constraints are read before the grid exists, so
-# the pin placer is told here to leave each strap's span free, widened by
-# the layer's spacing and half a pin. A pin on a strap shorted to it in run
-# top_route_11 (wgt_data[68] on VSS). A strap wider than 0.033 um needs
-# 0.072 um of spacing on M5.
+# The pin placer is told to leave free the span of every M5 strap that
+# reaches the north or south edge, widened by half a pin and by the 0.072 um
+# spacing that M5 needs beside a strap wider than 0.033 um. This is done
+# here because the pin constraints are read before the grid exists. A pin
+# placed on a strap shorted to it in run top_route_11 (wgt_data[68] on VSS).
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
 set layer  [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
 set margin [expr {round(0.072 * $dbu) + [$layer getWidth] / 2}]
 
+# Strap spans at the edges
 set excludes {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {

@@ -11,9 +11,10 @@ set spine_y [expr {$::env(FLOORPLAN_MARGIN_NORTH_SOUTH) \
                    + double([$lane getHeight]) / $dbu \
                    + $::env(FLOORPLAN_SPINE) / 2.0}]
 
-# The Gram and weight pins stand in the centre third, grouped about the
-# centre channel that their buses run through, so that the pin registers
-# at the ends of the channel are within reach of them.
+# Centre pin ranges
+# The Gram and weight pins stand in the centre third, about the centre
+# channel that their buses run through, so that the pin registers at the
+# ends of the channel can reach them.
 set centre     [expr {$width / 2.0}]
 set gram_west  [expr {$centre - 40.0}]
 set gram_east  [expr {$centre + 40.0}]
@@ -24,7 +25,7 @@ set wgt_east   [expr {$centre + 60.0}]
 # West edge
 # ----------------------------------------------------------------------------
 
-# The clock enters at the west end of the spine, where the trunk starts.
+# Clock where the trunk starts
 place_pin -pin_name clk -layer M4 -location [list 0 $spine_y] \
   -pin_size {0.4 0.024} -force_to_die_boundary
 

@@ -2,9 +2,9 @@
 # route_global.tcl -- trunk pre-route and global route of the top
 # ============================================================================
 
-# ORFS's own step ends with incremental routes that stop on any overflow
-# (GRT-0116), whatever the arguments of the first route, so the top runs
-# one global route here and leaves the overflow to the detailed route.
+# One global route is run here and its overflow left to the detailed
+# route. The ORFS step ends with incremental routes that stop on any
+# overflow (GRT-0116), whatever the arguments of the first route.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
@@ -35,10 +35,10 @@ if {[$block findNonDefaultRule clock_trunk] eq "NULL" || ![llength $trunk_nets]}
 }
 
 # Horizontal layers
-# Left to themselves, the routers ran two of the trunk nets along the spine
-# on lower layers. For the pre-route M2 and M4 are blocked along the spine,
-# except around the trunk's pins and the clk pin, so that every run takes
-# M6.
+# For the pre-route M2 and M4 are blocked along the spine, except around
+# the trunk's pins and the clk pin, so that each run takes M6. Left to
+# themselves, the routers ran two of the trunk nets along the spine on
+# lower layers.
 set spine_bottom 0
 set spine_top    [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
@@ -51,6 +51,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Windows around the pins
 set windows {}
 foreach net $trunk_nets {
   foreach iterm [$net getITerms] {
@@ -62,6 +64,8 @@ foreach net $trunk_nets {
     lappend windows [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box xMax] + 2 * $dbu}]]
   }
 }
+
+# Blockages between the windows
 set gaps {}
 set left [[$block getDieArea] xMin]
 foreach window [lsort -integer -index 0 $windows] {
@@ -81,6 +85,7 @@ foreach layer_name {M2 M4} {
   }
 }
 
+# Trunk nets routed alone
 pin_access
 foreach net $held_nets {
   $net setSpecial
@@ -136,6 +141,7 @@ proc trunk_m6_segments {net} {
   list $ruled $segments $length
 }
 
+# Markers and trunk table
 set markers 0
 if {[file exists $::env(REPORTS_DIR)/5_0_trunk_drc.rpt]} {
   set drc [open $::env(REPORTS_DIR)/5_0_trunk_drc.rpt]
@@ -179,20 +185,23 @@ utl::info FLW 44 "Trunk pre-routed on [llength $trunk_nets] nets."
 # Trunk keep-out
 # ----------------------------------------------------------------------------
 
-# The extraction gives the trunk 0.095 fF/um with nothing near it, 0.159
-# with M6 wires 0.064 um from both edges and 0.222 over M4 wires on every
-# track. An M6 wire 0.192 um away or an M4 wire 0.2 um to the side adds
-# less than 0.01 fF/um. Obstructions on M4 and M6 along every pre-routed M6
-# segment keep the other nets out of those distances for the rest of the
-# route, since the rule's own spacing did not: other nets ran 0.064 um from
-# the trunk. The M6 strips start 0.08 um from the trunk's edge, beyond the
-# 0.072 um that the wide wire needs, because blockages on the tracks next to
-# it drew markers that no round cleared. Keep-outs of 0.288 um on both
-# layers sent spine nets across the lanes in the global route.
+# Obstructions keep other nets 0.192 um from the pre-routed trunk on M6,
+# and 0.2 um from its root run on M4, for the rest of the route. At those
+# distances a wire adds less than 0.01 fF/um, while the rule's spacing
+# alone let other nets run 0.064 um from the trunk. The extraction gives
+# the trunk 0.095 fF/um with nothing near it, 0.159 with M6 wires 0.064 um
+# from both edges and 0.222 over M4 wires on every track. Keep-outs of
+# 0.288 um on both layers sent spine nets across the lanes in the global
+# route.
 set keepout_m6 [expr {round(0.192 * $dbu)}]
 set keepout_m4 [expr {round(0.200 * $dbu)}]
+
+# The M6 strips start 0.08 um from the trunk's edge, beyond the 0.072 um
+# that the wide wire needs, because blockages on the tracks next to it drew
+# markers that no round cleared.
 set keepout_clearance [expr {round(0.080 * $dbu)}]
 
+# Rectangles less a hole
 proc keepout_subtract {rects hole} {
   lassign $hole hole_left hole_bottom hole_right hole_top
   set kept {}
@@ -220,12 +229,12 @@ proc keepout_subtract {rects hole} {
   return $kept
 }
 
-# Shapes of the clock's own nets
-# The clk port net is added, so that its pin and its wire to the first
-# trunk buffer stay reachable. The detailed route joins the trunk to the
-# repeater and tap pins after the strips are drawn, so each pin keeps 3 um
-# clear: with 1 um the joins at the column 0 and 1 taps ran between two
-# strips of M4 and kept a spacing marker (run top_route_9).
+# Shapes of the clock nets
+# The clk port net is included, so that its pin and its wire to the first
+# trunk buffer stay reachable. Each pin keeps 3 um clear for the joins that
+# the detailed route makes to the repeater and tap pins after the strips are
+# drawn. With 1 um, the joins at the column 0 and 1 taps ran between two M4
+# strips and kept a spacing marker (run top_route_9).
 set pin_clearance [expr {3 * $dbu}]
 set clock_nets $trunk_nets
 set port_net [[[$block findInst clk_trunk_root_0] findITerm A] getNet]
@@ -275,14 +284,9 @@ foreach net $clock_nets {
   }
 }
 
-# Strips
+# M6 strips beside each segment
 # A strip ends one minimum spacing short of its keep-out distance, where
-# the nearest wire may run. The M4 strip spans the trunk's width.
-# M4 is kept out under the root run only, which every tap shares. Over the
-# west half the root, half and column 1 runs lie side by side, and their
-# three M4 strips took 28 of the spine's 250 M4 tracks beside the column 1
-# pin field, where the route kept its markers (run top_route_10). The half
-# and column runs of both halves go without, so the taps stay balanced.
+# the nearest wire may run.
 set m6_spacing [[[[ord::get_db] getTech] findLayer M6] getSpacing]
 set m4_spacing [[[[ord::get_db] getTech] findLayer M4] getSpacing]
 set strips {}
@@ -293,13 +297,21 @@ foreach segment $segments {
     [list $left [expr {$top + $keepout_clearance}] $right [expr {$top + $outer}]] \
     [list $left [expr {$bottom - $outer}] $right [expr {$bottom - $keepout_clearance}]]
 }
+
+# M4 strips under the root run
+# M4 is kept out under the root run only, which all four taps share, and
+# the half and column runs of both halves go without, to keep the taps
+# balanced. Over the west half the root, half and column 1 runs lie side by
+# side, and their three M4 strips took 28 of the spine's 250 M4 tracks
+# beside the column 1 pin field, where the route kept its markers (run
+# top_route_10). Unlike the M6 strips, an M4 strip runs under the trunk.
 foreach segment $root_segments {
   lassign $segment left bottom right top
   set outer [expr {$keepout_m4 - $m4_spacing}]
   dict lappend strips M4 [list $left [expr {$bottom - $outer}] $right [expr {$top + $outer}]]
 }
 
-# Clearance to the clock's own shapes and pins
+# Clearance to clock shapes and pins
 foreach layer_name {M4 M6} {
   set rects [dict get $strips $layer_name]
   foreach rect [concat [dict get $own $layer_name] $holes] {
@@ -333,11 +345,13 @@ foreach layer_name {M4 M6} {
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# Estimated slack
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] slack.tcl]
 top_report_slack "After the global route, estimated from the routes" $::env(REPORTS_DIR)/5_1_grt_slack.rpt
 
+# Guides and database
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

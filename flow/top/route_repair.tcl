@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Segment over a lane
 proc over_lane {x1 y1 x2 y2} {
   foreach lane $::lanes {
     lassign $lane left bottom right top
@@ -37,7 +38,7 @@ proc over_lane {x1 y1 x2 y2} {
   return 0
 }
 
-# Points, segments and vias of a net's wire below M7 that lie over a lane
+# Wire points below M7 over a lane
 proc low_crossings {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -69,7 +70,7 @@ proc low_crossings {net} {
   return $count
 }
 
-# Decoded wire of a net, to hold the trunk to its routed state
+# Wire of a net as text
 proc wire_text {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -96,8 +97,7 @@ proc wire_text {net} {
 # Nets to repair
 # ----------------------------------------------------------------------------
 
-# The nets named in the detailed route's markers, less the supplies, and
-# every net with wire below M7 over a lane
+# Marker report
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $drc_report]} {
   utl::error FLW 50 "The detailed route's marker report $drc_report is missing."
@@ -108,6 +108,8 @@ close $stream
 set markers_before [llength [regexp -all -inline -line {^\s*violation type:} $text]]
 
 set repair_nets {}
+
+# Nets named by markers, less the supplies
 # A bus bit keeps its escapes in the database, and a plain name may not.
 foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
   set net [$block findNet $name]
@@ -124,6 +126,8 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend repair_nets $net
   }
 }
+
+# Nets below M7 over a lane
 foreach net [$block getNets] {
   if {![$net isSpecial] && [low_crossings $net] && [lsearch -exact $repair_nets $net] < 0} {
     lappend repair_nets $net
@@ -134,13 +138,15 @@ foreach net [$block getNets] {
 # Supply via stacks
 # ----------------------------------------------------------------------------
 
-# In the spine, a signal wire left shorted to or too close to the M3 or M4
-# pad of a grid via stack from M2 to M5 cannot be moved by the router, whose
-# tracks there are taken. The stack is removed when its rail keeps another
-# stack of its own within 11 um on the same row, so that the rail stays fed.
+# A grid via stack from M2 to M5 is removed where a marker puts a signal
+# wire shorted to or too close to its M3 or M4 pad in the spine, because
+# the router has no free track there to move the wire. The stack goes only
+# when its rail keeps another stack within 11 um on the same row, so that
+# the rail stays fed.
 set stack_vias {VIA23 VIA34 VIA45}
 set stack_layers {M2 M3 M4 M5 V2 V3 V4}
 
+# Stacks named by supply markers
 set stacks {}
 foreach {marker} [regexp -all -inline -line {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text] {
   if {![regexp {net:(VDD|VSS)\M} $marker - supply]} {
@@ -175,6 +181,7 @@ foreach {marker} [regexp -all -inline -line {violation type:[^\n]*\n[^\n]*srcs:[
   }
 }
 
+# Removal where the rail keeps a neighbour
 set removed 0
 foreach stack $stacks {
   lassign $stack supply x y
@@ -210,6 +217,7 @@ foreach stack $stacks {
 }
 utl::info FLW 65 "Supply via stacks removed: $removed of [llength $stacks] named by markers."
 
+# Trunk wires and rules before the repair
 set trunk_nets {}
 foreach net [$block getNets] {
   if {[regexp {^clk_(trunk|tap)_} [$net getName]]} {
@@ -245,6 +253,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Gcell row outside a lane edge
 proc edge_row {box} {
   lassign $box left bottom right top
   set gcell [expr {$top - $bottom}]
@@ -271,8 +280,7 @@ proc edge_row {box} {
   return {}
 }
 
-# A vertical guide that enters a lane by less than the band ends in the
-# gcell row outside the edge.
+# Vertical guide clipped to an edge
 proc edge_clip {box} {
   lassign $box left bottom right top
   set gcell [expr {$right - $left}]
@@ -313,6 +321,7 @@ proc boxes_touch {a b} {
   expr {$a_left <= $b_right && $b_left <= $a_right && $a_bottom <= $b_top && $b_bottom <= $a_top}
 }
 
+# Guides moved off lane edges
 foreach net $repair_nets {
   set moves {}
   foreach guide [$net getGuides] {
@@ -332,6 +341,8 @@ foreach net $repair_nets {
   if {![llength $moves]} {
     continue
   }
+
+  # Guides that met them stretched to the new rows
   set moved_guides [lmap move $moves {lindex $move 0}]
   foreach guide [$net getGuides] {
     if {[lsearch -exact $moved_guides $guide] >= 0} {
@@ -355,7 +366,7 @@ foreach net $repair_nets {
     move_guide $net $guide $row
   }
 
-  # Vertical guides that met the old rows end outside the edge now.
+  # Vertical guides clipped at the edge
   set clipped 0
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
@@ -382,13 +393,12 @@ foreach net $repair_nets {
   utl::info FLW 61 "[$net getName]: [llength $moves] guides moved off a lane edge, $clipped clipped to it."
 }
 
-
-# The global route sent these nets across a lane on M3 or M5, which the
-# lane blocks, and the detailed route left M6 jogs and V6 cuts inside the
-# lane. An incremental global route keeps every net whose guides still
-# cover its pins (GRT-0009, rerouting 0 nets), so the crossing guides are
-# lifted to M7 here, with via guides down to the old layer in the gcell at
-# each end.
+# Crossings lifted to M7
+# Guides that cross a lane on M3 or M5, which the lane blocks, are lifted
+# to M7 here, with via guides down to the old layer in the gcell at each
+# end. The detailed route had left M6 jogs and V6 cuts inside the lane on
+# such nets, and an incremental global route keeps any net whose guides
+# still cover its pins (GRT-0009, rerouting 0 nets).
 set top_layer [$tech findLayer M7]
 foreach net $repair_nets {
   set lifted 0
@@ -436,6 +446,7 @@ set markers_after [detailed_route_num_drvs]
 # Checks
 # ----------------------------------------------------------------------------
 
+# Lane crossings and trunk changes
 set crossings {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [low_crossings $net]} {
@@ -449,6 +460,8 @@ foreach net $trunk_nets {
     lappend moved [$net getName]
   }
 }
+
+# Result
 if {![design_is_routed]} {
   utl::error FLW 57 "Design has unrouted nets after the repair."
 }
