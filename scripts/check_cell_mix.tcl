@@ -2,6 +2,7 @@
 # check_cell_mix.tcl -- hold buffer area and SLVT share of each level
 # ============================================================================
 
+# Limits in percent
 set hold_area_limit 10.0
 set slvt_limit      35.0
 
@@ -20,7 +21,7 @@ proc report {status item detail} {
 # Inputs
 # ----------------------------------------------------------------------------
 
-# A level is a database, or a DEF read over the LEFs in CELL_LEFS.
+# Database, or DEF over CELL_LEFS
 proc open_level {variable} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
     error "$variable names no readable database"
@@ -48,7 +49,7 @@ proc open_level {variable} {
 # Cell mix
 # ----------------------------------------------------------------------------
 
-# Logic cells only: macros, taps, fillers, decaps and end caps do not count.
+# Logic cells only
 proc logic_cell {master} {
   if {[$master isBlock] || [$master getType] ni {CORE CORE_TIELOW CORE_TIEHIGH}} {
     return 0
@@ -63,6 +64,7 @@ proc check_level {level variable} {
   set block [[$db getChip] getBlock]
   set units [$block getDbUnitsPerMicron]
 
+  # Cell area and counts
   set cells      0
   set area       0.0
   set holds      0
@@ -77,7 +79,8 @@ proc check_level {level variable} {
     incr cells
     set area [expr {$area + $cell_area}]
 
-    # repair_timing -hold names its buffers hold<N>
+    # Hold buffers are found by name, because repair_timing -hold names
+    # them hold<N>.
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
       incr holds
       set hold_area [expr {$hold_area + $cell_area}]
@@ -93,11 +96,13 @@ proc check_level {level variable} {
     return
   }
 
+  # Hold buffer share
   set hold_percent [expr {100.0 * $hold_area / $area}]
   report [expr {$hold_percent < $hold_area_limit ? "PASS" : "FAIL"}] "$level hold buffers" \
     [format "%.2f%% of cell area (%d buffers, %.2f of %.2f um2), under %.0f%%" \
       $hold_percent $holds $hold_area $area $hold_area_limit]
 
+  # SLVT share
   set slvt_percent [expr {100.0 * $slvt / $cells}]
   report [expr {$slvt_percent <= $slvt_limit ? "PASS" : "FAIL"}] "$level SLVT cells" \
     [format "%.2f%% of cells (%d of %d), at most %.0f%%" $slvt_percent $slvt $cells $slvt_limit]
@@ -118,6 +123,10 @@ foreach level $levels {
     report FAIL "$level cell mix" "cannot be checked: $message"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
 
 if {$failures > 0} {
   puts "check_cell_mix: $failures items failed"

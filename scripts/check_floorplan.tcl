@@ -2,21 +2,9 @@
 # check_floorplan.tcl -- floorplan and scan targets of both levels
 # ============================================================================
 
-# Run in openroad from the project root. Inputs by environment:
-#   TOP_DB             placed top (3_6_place_repair_timing.odb)
-#   LANE_FLOORPLAN_DB  lane after floorplan (2_floorplan.odb)
-#   LANE_DB            placed and stitched lane (3_place.odb)
-#   TOP_CONFIG         top settings (default flow/top/config.mk)
-#   LANE_CONFIG        lane settings (default flow/lane/config.mk)
-#   OUTLINE_CONFIG     fixed outlines (default flow/common/outline.mk)
-#   CHECK_LEVELS       levels whose databases are checked (default "lane top");
-#                      CI places only the lane, and LANE_DB may then be the
-#                      globally placed lane (3_3_place_gp.odb)
-# Every item prints PASS or FAIL. Any FAIL, and anything that cannot be
-# read, ends the run with exit status 1.
-
 set failures 0
 
+# Item results
 proc report {status item detail} {
   global failures
   if {$status ne "PASS"} {
@@ -60,6 +48,7 @@ set lane_count                 8
 # Inputs
 # ----------------------------------------------------------------------------
 
+# Last value of a make variable
 proc setting {file name} {
   set channel [open $file]
   set text [read $channel]
@@ -85,12 +74,14 @@ proc open_db {variable} {
   return $db
 }
 
+# Run from the project root, because the default settings paths are
+# relative.
 set levels      [expr {[info exists env(CHECK_LEVELS)] ? $env(CHECK_LEVELS) : "lane top"}]
 set top_config  [expr {[info exists env(TOP_CONFIG)] ? $env(TOP_CONFIG) : "flow/top/config.mk"}]
 set lane_config [expr {[info exists env(LANE_CONFIG)] ? $env(LANE_CONFIG) : "flow/lane/config.mk"}]
 set outline_config [expr {[info exists env(OUTLINE_CONFIG)] ? $env(OUTLINE_CONFIG) : "flow/common/outline.mk"}]
 
-# Outline boxes are compared in whole nanometres.
+# Boxes compared in whole nanometres
 proc same_box {block box values} {
   lassign $values x0 y0 x1 y1
   set dbu [$block getDbUnitsPerMicron]
@@ -107,8 +98,7 @@ proc box_text {block box} {
 # Netlist walks
 # ----------------------------------------------------------------------------
 
-# The clock root of a register: the port or the register output reached by
-# walking back through buffers, inverters and clock gates.
+# Clock root through buffers and gates
 proc clock_root {iterm} {
   for {set step 0} {$step < 64} {incr step} {
     set net [$iterm getNet]
@@ -142,8 +132,7 @@ proc clock_root {iterm} {
   return "loop"
 }
 
-# What a scan net reaches through buffers and delay cells that the flow may
-# have added: the scan output port, or the next scan input.
+# Next scan input or output port
 proc scan_next {net out_name} {
   set nets [list $net]
   for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
@@ -174,9 +163,8 @@ proc scan_next {net out_name} {
   return {}
 }
 
-# The port that a net reaches in the given direction, through buffers and
-# inverters and through at most two plain registers, the scan stages that the
-# top puts at each end of a lane chain.
+# Top port of a lane scan pin. The walk passes up to two plain registers,
+# because the top puts scan stages at each end of a lane chain.
 proc port_through_stage {net direction} {
   set registers 0
   for {set step 0} {$step < 24 && $net ne "NULL"} {incr step} {
@@ -211,7 +199,7 @@ proc port_through_stage {net direction} {
   return ""
 }
 
-# The scan flops from scan_in[index] to scan_out[index], following SI and QN.
+# Chain trace through SI and QN
 proc trace_chain {block index} {
   set in_bterm  [$block findBTerm "scan_in\[$index\]"]
   set out_bterm [$block findBTerm "scan_out\[$index\]"]
@@ -257,8 +245,8 @@ run_check "gaps (settings)" {
   }
 }
 
-# The strip must follow from the lane outline and the gaps, on whole sites
-# and rows.
+# The strip outline must equal the lanes and gaps rounded up to whole sites
+# (0.054 um) and rows (0.270 um).
 run_check "outline (settings)" {
   set lane_width  [setting $outline_config LANE_DIE_WIDTH]
   set lane_height [setting $outline_config LANE_DIE_HEIGHT]
@@ -342,6 +330,8 @@ run_check "lane SRAMs" {
     }
   }
   check "lane SRAM count" [expr {[llength $srams] == 6}] "[llength $srams] fakeram_256x128, target 6"
+
+  # Facing SRAM pairs
   set srams [lsort -integer -index 0 $srams]
   for {set pair 0} {$pair < [llength $srams] / 2} {incr pair} {
     set west [lindex $srams [expr {2 * $pair}]]
@@ -452,6 +442,8 @@ run_check "lane scan chains" {
   odb::dbDatabase_destroy $db
 }
 
+# The top is checked only where CHECK_LEVELS names it, because CI places
+# only the lane.
 if {"top" ni $levels} {
   puts "NOT RUN top database items: CHECK_LEVELS is \"$levels\""
 } else {
@@ -515,7 +507,7 @@ run_check "lanes" {
         [expr {$index % 2 == 0 ? "below" : "above"}]]
   }
 
-  # Gaps between lanes and to the die edge
+  # Gaps to neighbours and die edge
   set boxes [lsort -integer -index 0 [lmap lane $lanes {
     set box [[lindex $lane 1] getBBox]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -609,6 +601,8 @@ run_check "top pins" {
   set block $top_block
   set die   [$block getDieArea]
   set width [$die xMax]
+
+  # Pin groups by edge
   set groups {
     north {gram_*}
     south {wreq_* wgt_*}
@@ -663,7 +657,7 @@ run_check "top scan chains" {
       "$state, [llength $flops] flops, clock root [join $roots ,], $forbidden synchronizer, divider or lane stage flops, target $clock"
   }
 
-  # Every top scan flop is on exactly one chain
+  # Each scan flop on one chain
   set scan_flops 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -674,7 +668,7 @@ run_check "top scan chains" {
   check "top scan flops on chains" [expr {$scan_flops == $unique && $unique == [llength $chained]}] \
     "$unique of $scan_flops scan flops on chains 32 to 35"
 
-  # The clk chains and the aclk chain have different roots
+  # Separate clk and aclk roots
   set roots {}
   foreach {index clock} $top_chains {
     lassign [trace_chain $block $index] state flops

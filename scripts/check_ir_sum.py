@@ -8,6 +8,7 @@ import json
 import re
 import sys
 
+# Summed drop limit in percent
 LIMIT_PCT = 3.0
 
 # signoff writes each rail's worst drop as the text of an item drop/NET,
@@ -43,6 +44,7 @@ def main():
     parser.add_argument("--lane", required=True, help="report.json of minv_lane")
     args = parser.parse_args()
 
+    # Drops of both levels
     try:
         top, lane = drops(args.top), drops(args.lane)
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:

@@ -15,11 +15,10 @@ import odb
 LEVELS = {"lane": "minv_lane", "top": "minv_top"}
 MODES = ("func", "shift")
 
-# Nominal voltage of the kit's libraries at each corner
+# Library voltage per corner
 CORNER_VOLTAGE = {"ss": 0.63, "ff": 0.77, "tt": 0.70}
 
-# The clock pin and one port of each interface, with the arcs that every
-# Liberty view must give it. Data arcs are related to clk.
+# Required arcs, one port per interface
 CLOCK_ARCS = {"min_clock_tree_path", "max_clock_tree_path"}
 INPUT_ARCS = {"setup_rising", "hold_rising"}
 OUTPUT_ARCS = {"rising_edge"}
@@ -395,11 +394,13 @@ def main():
                         help="read PATH in place of the view FILE")
     args = parser.parse_args()
 
+    # Views given by --view
     replaced = dict(entry.split("=", 1) for entry in args.view)
 
     def view(file):
         return replaced.get(file, os.path.join(args.views, file))
 
+    # Final databases
     levels = {}
     for level_name, path in (("lane", args.lane_db), ("top", args.top_db)):
         try:
@@ -410,9 +411,11 @@ def main():
     for level_name, level in levels.items():
         name = LEVELS[level_name]
 
+        # LEF
         checked(f"{level_name} LEF size", lef_size, view(f"{name}.lef"), name, level)
         checked(f"{level_name} LEF pins", lef_pins, view(f"{name}.lef"), name, level)
 
+        # GDS
         try:
             layout = read_gds(view(f"{name}.gds"))
         except Exception as error:
@@ -423,6 +426,7 @@ def main():
                 checked("top GDS lanes", gds_lanes, layout, level, levels["lane"])
             layout = None
 
+        # Liberty per corner
         for corner in CORNER_VOLTAGE:
             try:
                 liberty = read_liberty(view(f"{name}_{corner}.lib"))
@@ -434,6 +438,7 @@ def main():
             checked(f"{level_name} Liberty {corner} clock", liberty_tree, liberty)
             checked(f"{level_name} Liberty {corner} corner", liberty_corner, liberty, corner)
 
+        # Netlist, SPEF and SDC
         checked(f"{level_name} netlist pins", netlist_pins, view(f"{name}.v"), name, level)
         for corner in CORNER_VOLTAGE:
             checked(f"{level_name} SPEF {corner} pins", spef_pins, view(f"{name}_{corner}.spef"), name, level)

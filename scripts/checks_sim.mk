@@ -2,7 +2,7 @@
 # checks_sim.mk -- scan shift and reset simulations
 # ============================================================================
 
-# Included after flow/top/top.mk, whose result folders it reads.
+# Include after flow/top/top.mk, which sets TOP_RESULTS and TOP_WORK.
 
 .PHONY: scan-sim scan-sim-lane scan-sim-top scan-sim-case reset-sim reset-sim-case
 
@@ -12,7 +12,7 @@ SCAN_SIM_OUT = $(CURDIR)/build/scan_sim
 # Scan shift
 # ----------------------------------------------------------------------------
 
-# The final database where it exists, else the placed one
+# Final database, else placed
 SCAN_SIM_LANE_DB      ?= $(firstword $(wildcard $(LANE_RESULTS)/6_final.odb) $(LANE_RESULTS)/3_place.odb)
 SCAN_SIM_TOP_DB       ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_6_place_repair_timing.odb)
 SCAN_SIM_LANE_NETLIST ?= $(SCAN_SIM_OUT)/lane/minv_lane.v
@@ -22,6 +22,7 @@ SCAN_SIM_TOP_CHAINS   ?= $(TOP_WORK)/scan/minv_top.chains
 
 SCAN_SIM = python3 scripts/scan_sim.py --platform $(FLOW_HOME)/platforms/asap7 --jobs $(NUM_CORES)
 
+# Netlists from the databases
 $(SCAN_SIM_OUT)/lane/minv_lane.v: $(SCAN_SIM_LANE_DB)
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ openroad -exit -no_splash scripts/write_netlist.tcl
@@ -30,15 +31,15 @@ $(SCAN_SIM_OUT)/top/minv_top.v: $(SCAN_SIM_TOP_DB)
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ openroad -exit -no_splash scripts/write_netlist.tcl
 
-# Every lane chain at gate level
+# Lane chains at gate level
 $(SCAN_SIM_OUT)/lane/scan_sim.pass: $(SCAN_SIM_LANE_NETLIST) $(SCAN_SIM_LANE_CHAINS) scripts/scan_sim.py
 	rm -f $@
 	$(SCAN_SIM) --netlist $(SCAN_SIM_LANE_NETLIST) --chains $(SCAN_SIM_LANE_CHAINS) \
 	  --work $(SCAN_SIM_OUT)/lane/run | tee $(SCAN_SIM_OUT)/lane/scan_sim.log
 	touch $@
 
-# The top with lane models, which stand for lanes whose own chains have
-# passed above
+# The top run models each lane as shift registers, which is valid only once
+# the lane run has passed.
 $(SCAN_SIM_OUT)/top/scan_sim.pass: $(SCAN_SIM_OUT)/lane/scan_sim.pass $(SCAN_SIM_TOP_NETLIST) \
   $(SCAN_SIM_TOP_CHAINS) scripts/scan_sim.py
 	rm -f $@
@@ -81,6 +82,7 @@ scan-sim-case: $(SCAN_SIM_TOP_NETLIST) $(SCAN_SIM_TOP_CHAINS) $(SCAN_SIM_LANE_NE
 
 RESET_SIM_OUT = $(CURDIR)/build/reset_sim
 
+# Four-state RTL run
 reset-sim:
 	python3 scripts/reset_sim.py --platform $(FLOW_HOME)/platforms/asap7 --work $(RESET_SIM_OUT)/rtl
 

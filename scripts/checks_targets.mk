@@ -2,10 +2,12 @@
 # checks_targets.mk -- specification targets that sign-off does not judge
 # ============================================================================
 
+# Final results and sign-off reports
 FINAL_LANE_DIR ?= $(CURDIR)/build/lane/results/asap7/minv_lane/base
 FINAL_TOP_DIR  ?= $(CURDIR)/build/top/results/asap7/minv_top/base
 SIGNOFF_DIR    ?= $(CURDIR)/build/signoff
 
+# Platform files
 TARGET_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 TARGET_LEF_DIR   = $(TARGET_PLATFORM)/lef
 TARGET_LIB_DIR   = $(TARGET_PLATFORM)/lib/NLDM
@@ -17,6 +19,7 @@ TARGET_LIB_DIR   = $(TARGET_PLATFORM)/lib/NLDM
 # Hold buffers and SLVT cells
 # ----------------------------------------------------------------------------
 
+# Final databases
 FINAL_LANE_DB ?= $(FINAL_LANE_DIR)/6_final.odb
 FINAL_TOP_DB  ?= $(FINAL_TOP_DIR)/6_final.odb
 
@@ -58,8 +61,8 @@ ir-sum-case:
 # Flat timing and clock table
 # ----------------------------------------------------------------------------
 
-# The cell libraries that the flow reads at each corner, and the SRAM's
-# typical view, which serves both corners.
+# Cell libraries of one corner. The SRAM has a single typical view, which
+# serves both corners.
 target_libs = $(foreach vt,L R SL,$(addprefix $(TARGET_LIB_DIR)/asap7sc7p5t_, \
   AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -68,6 +71,7 @@ target_libs = $(foreach vt,L R SL,$(addprefix $(TARGET_LIB_DIR)/asap7sc7p5t_, \
 FLAT_LIBS_SLOW = $(call target_libs,SS)
 FLAT_LIBS_FAST = $(call target_libs,FF)
 
+# Final netlists and SPEF
 FLAT_TOP_VERILOG    ?= $(FINAL_TOP_DIR)/6_final.v
 FLAT_LANE_VERILOG   ?= $(FINAL_LANE_DIR)/6_final.v
 FLAT_TOP_SPEF_SLOW  ?= $(FINAL_TOP_DIR)/6_final.spef

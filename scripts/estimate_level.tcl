@@ -2,6 +2,7 @@
 # estimate_level.tcl -- netlist and estimated parasitics of a placed level
 # ============================================================================
 
+# Settings and inputs
 foreach name {LEVEL_DB LEVEL_LIBS LEVEL_VERILOG LEVEL_SPEF PLATFORM_DIR} {
   if {![info exists env($name)] || $env($name) eq ""} {
     puts "ERROR $name is not set"
@@ -15,16 +16,18 @@ foreach path [concat $env(LEVEL_DB) $env(LEVEL_LIBS) $env(PLATFORM_DIR)/setRC.tc
   }
 }
 
+# Libraries and database
 foreach lib $env(LEVEL_LIBS) {
   read_liberty $lib
 }
 read_db $env(LEVEL_DB)
 
-# Wire RC by layer, as the flow estimates it at placement
+# Parasitics from placement
 source $env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement -spef_file $env(LEVEL_SPEF)
 
-# Taps and fillers have no Liberty and stay out of the netlist
+# Taps, fillers and end caps are left out of the netlist, because they have
+# no Liberty view.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -35,6 +38,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $env(LEVEL_VERILOG)
 
+# Written files
 if {![file exists $env(LEVEL_SPEF)] || ![file exists $env(LEVEL_VERILOG)]} {
   puts "ERROR $env(LEVEL_SPEF) or $env(LEVEL_VERILOG) was not written"
   exit 1

@@ -12,6 +12,7 @@ import sys
 import time
 from pathlib import Path
 
+# Corners and clock limits
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 INSERTION_LIMIT_PS = {"clk": 595.0, "aclk": 714.0}
 SKEW_LIMIT_PS = 100.0
@@ -81,11 +82,12 @@ def run_sessions(args, out):
     for session in waiting:
         if len(session) != 2 or session[0] not in ("func", "shift") or session[1] not in CORNER_NAMES:
             sys.exit(f"ERROR session {':'.join(session)}: give func or shift, then slow or fast")
-    # sta reads its script line by line while it runs, so each run takes a
-    # copy, which an edit of the script cannot change under it.
+    # Each run reads a copy of the script, because sta reads its script line
+    # by line while it runs and an edit would change it under the session.
     script = out / "flat_timing.tcl"
     shutil.copyfile("scripts/flat_timing.tcl", script)
 
+    # Job pool
     running, done = {}, {}
     while waiting or running:
         while waiting and len(running) < args.jobs:
@@ -96,6 +98,7 @@ def run_sessions(args, out):
                                            stdout=stream, stderr=subprocess.STDOUT,
                                            env=session_env(args, mode, corner, out))
             running[process.pid] = (process, mode, corner, log, time.monotonic())
+        # Reap, or kill on time-out
         pid, status, usage = os.wait4(-1, os.WNOHANG)
         if pid == 0:
             for process, mode, corner, log, start in list(running.values()):
@@ -167,12 +170,16 @@ def write_table(path, rows, parasitics):
                 f"{row[5]:.1f}", f"{row[6]:.1f}", f"{row[7]:.1f}"]
 
     path.parent.mkdir(parents=True, exist_ok=True)
+
+    # CSV
     if path.suffix == ".csv":
         with open(path, "w") as stream:
             stream.write(",".join(heading) + "\n")
             for row in rows:
                 stream.write(",".join(cells(row)) + "\n")
         return
+
+    # reStructuredText table
     body = [heading] + [cells(row) for row in rows]
     widths = [max(len(line[column]) for line in body) for column in range(len(heading))]
     rule = "  ".join("=" * width for width in widths)
@@ -203,6 +210,8 @@ def main():
     args = parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+
+    # Netlists
     for path in [args.top_verilog, args.lane_verilog]:
         if not Path(path).is_file():
             print(f"FAIL flat timing          missing {path}")
@@ -222,6 +231,7 @@ def main():
         failures += not ok
         print(f"{'PASS' if ok else 'FAIL'} {item:<24} {detail}")
 
+    # Parasitics and slack per session
     order = {corner: index for index, corner in enumerate(CORNER_NAMES)}
     for (mode, corner), (code, text, seconds, peak_gb) in sorted(results.items(), key=lambda entry: (entry[0][0], order[entry[0][1]])):
         name = f"{mode} {CORNER_NAMES[corner]}"
@@ -242,6 +252,7 @@ def main():
             wns, tns = slack[check]
             line(wns >= 0, f"{check} {name}", f"WNS {wns:.1f} ps, TNS {tns:.1f} ps, at least 0")
 
+    # Clock table and limits
     corners = [corner for corner in CORNER_NAMES
                if ("func", corner) in results and results[("func", corner)][0] == 0
                and "DONE" in results[("func", corner)][1]]

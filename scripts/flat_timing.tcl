@@ -21,6 +21,7 @@ proc readable {path} {
   return $path
 }
 
+# Session settings
 set mode       [setting FLAT_MODE]
 set corner     [setting FLAT_CORNER]
 set parasitics [setting FLAT_PARASITICS]
@@ -42,6 +43,7 @@ if {![link_design -no_black_boxes minv_top]} {
   fail "minv_top does not link"
 }
 
+# Eight lanes
 set lanes [lsort [lmap inst [get_cells -filter "ref_name == minv_lane"] {get_full_name $inst}]]
 if {[llength $lanes] != $lane_count} {
   fail "[llength $lanes] minv_lane instances, expected $lane_count"
@@ -69,6 +71,8 @@ set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   fail "report_parasitic_annotation gave no count"
 }
+
+# Unannotated drivers by net load
 set unannotated 0
 set unloaded    0
 set section     none
@@ -86,9 +90,9 @@ foreach line [split $annotation "\n"] {
   if {$name eq "" || $section ne "whole"} {
     continue
   }
-  # Each lane has about 1,200 dummy loads of its tree whose outputs have no
-  # net, so the names are looked up below 50,000. A SPEF that misses whole
-  # levels lists far more.
+  # Names are looked up only when fewer than 50,000 are listed. Each lane
+  # has about 1,200 dummy tree loads whose outputs have no net, and a SPEF
+  # that misses whole levels lists far more.
   if {$listed > 50000} {
     incr unannotated
     continue
@@ -132,6 +136,7 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
+# Worst and total slack
 foreach {check side} {setup max hold min} {
   set wns [sta::worst_slack_cmd $side]
   set tns [sta::total_negative_slack_cmd $side]
@@ -141,6 +146,7 @@ foreach {check side} {setup max hold min} {
   puts "SLACK $check [ps $wns] [ps $tns]"
 }
 
+# Worst paths
 set paths_file [setting FLAT_PATHS]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $paths_file
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $paths_file
@@ -160,6 +166,7 @@ if {!$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Lane or top of a pin
 proc group_of {name} {
   foreach lane $::lanes {
     if {[string first "$lane/" $name] == 0} {
@@ -169,7 +176,7 @@ proc group_of {name} {
   return top
 }
 
-# Late arrival of the rising edge at each register and SRAM clock pin
+# Late arrivals at clock pins
 set sinks [all_registers -edge_triggered -clock_pins]
 foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
   lappend sinks [get_pins "[get_full_name $sram]/clk"]

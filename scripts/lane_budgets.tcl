@@ -7,6 +7,11 @@ proc fail {message} {
   exit 1
 }
 
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# Corner and table file
 set corner $::env(BUDGETS_CORNER)
 set out    $::env(BUDGETS_OUT)
 set corner_names {slow SS fast FF}
@@ -14,12 +19,16 @@ if {![dict exists $corner_names $corner]} {
   fail "unknown corner $corner"
 }
 
+# Libraries and final database
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# ----------------------------------------------------------------------------
 # Constraints and parasitics
+# ----------------------------------------------------------------------------
+
 # The port budgets of the SDC count from the tree's mean arrival, which it
 # takes only once the clocks are propagated.
 set ::clock_tree_built 1
@@ -32,6 +41,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 sta::worst_slack_cmd max
 sta::find_requireds
 
+# Eight lanes
 set lanes [get_cells -filter "ref_name == minv_lane"]
 if {[llength $lanes] != 8} {
   fail "[llength $lanes] minv_lane instances, expected 8"
@@ -72,15 +82,18 @@ foreach lane $lanes {
     if {$direction ni {input output} || $port eq "clk"} {
       continue
     }
+    # Port bits
     dict set ports $port direction $direction
     dict set ports $port bits [get_property $pin lib_pin_name] 1
 
+    # Constant ports
     set value [sta::pin_sim_logic_value $pin]
     if {$value in {0 1}} {
       dict set constants $port $value
       continue
     }
 
+    # Worst path per check
     set vertex [lindex [$pin vertices] 0]
     foreach {check side} {setup max hold min} {
       set path [sta::vertex_worst_slack_path $vertex $side]
@@ -111,11 +124,13 @@ set corner_name [dict get $corner_names $corner]
 set table [open $out w]
 puts $table "corner,port,direction,bits,check,arrival_ps,required_ps,slack_ps,lane_clock_ps,pin"
 
+# Lane clock rows
 set late_lane  [lindex [lsort -real -stride 2 -index 1 -decreasing $clock_late] 0]
 set early_lane [lindex [lsort -real -stride 2 -index 1 $clock_early] 0]
 puts $table [join [list $corner_name clk input 1 setup [ps [dict get $clock_late $late_lane]] "" "" "" $late_lane/clk] ,]
 puts $table [join [list $corner_name clk input 1 hold [ps [dict get $clock_early $early_lane]] "" "" "" $early_lane/clk] ,]
 
+# Port rows
 foreach direction {input output} {
   foreach port [lsort [dict keys $ports]] {
     if {[dict get $ports $port direction] ne $direction} {

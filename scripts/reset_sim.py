@@ -37,18 +37,18 @@ def run(command, log, seconds):
 
 
 def compile_messages(text):
-    # The cell models' timing blocks give "sorry" lines that do not concern
-    # the simulation, and so do constant selects in always_comb, which only
-    # wake the process on every bit of the array. Both are left out of the
-    # report, where they would hide the errors.
+    # Two kinds of message are left out of the report, where they would hide
+    # the errors. The timing blocks of the cell models give "sorry" lines that
+    # do not concern the simulation, and constant selects in always_comb only
+    # wake the process on every bit of the array.
     return [line for line in text.splitlines()
             if line.strip() and "ifnone with an edge-sensitive path" not in line
             and "constant selects in always_* processes" not in line]
 
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Icarus rewrite
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Icarus 13 takes neither localparams of unpacked arrays, assignment patterns
 # with member names nor the assignment of a whole unpacked array. Such
@@ -86,7 +86,7 @@ def rewrite(text, directions):
     return text, constants, patterns, loops, slices, selects
 
 
-# Port directions of every module, from the ANSI headers
+# Port directions from ANSI headers
 def port_directions(texts):
     directions = {}
     for text in texts:
@@ -166,9 +166,9 @@ def split_part_selects(text):
     return re.subn(rf"^(\s*)({names})\s*\[([^\[\]]+?)([+-]):\s*(\d+)\s*\]\s*(<?=)", elements, text, flags=re.M)
 
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Main
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of minv_top")
@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--seconds", type=int, default=3600)
     options = parser.parse_args()
 
+    # Sources and models
     os.makedirs(options.work, exist_ok=True)
     with open(options.design) as handle:
         rtl = json.load(handle)["files"]
@@ -196,12 +197,13 @@ def main():
         if not os.path.isfile(path):
             fail(f"no file {path}")
 
+    # Compile as written
     image = os.path.join(options.work, "reset_sim.vvp")
     command = ["iverilog", "-g2012", "-o", image, "-s", "reset_sim"]
     status, text = run(command + rtl + [options.ram, options.bench] + models,
                           os.path.join(options.work, "iverilog_rtl.log"), options.seconds)
 
-    # Sources as written, else the rewritten copies
+    # Retry with rewritten copies
     if status != 0:
         messages = compile_messages(text)
         print(f"NOTE Icarus rejects the RTL as written ({len(messages)} lines):")
@@ -212,6 +214,8 @@ def main():
             with open(path) as handle:
                 sources[path] = handle.read()
         directions = port_directions(sources.values())
+
+        # Rewrite each source
         copies = []
         for path in rtl:
             text, constants, patterns, loops, slices, selects = rewrite(sources[path], directions)
@@ -230,7 +234,7 @@ def main():
         if status != 0:
             fail("Icarus rejects the rewritten RTL as well:\n  " + "\n  ".join(compile_messages(text)[:20]))
 
-    # One run from each power-up state of the divider
+    # One run per divider state
     runs = []
     for start in range(4):
         log = os.path.join(options.work, f"reset_sim_divider{start}.log")
@@ -261,6 +265,8 @@ def main():
         for _, _, _, process in runs:
             if process.poll() is None:
                 process.kill()
+
+    # Results
     print(f"NOTE simulated in {time.time() - begin:.0f} s, one run from each state of aclk_q and phase_q")
     results = [f"{status_word} {name:<15} {detail}" for name, (status_word, detail) in outputs.items()]
     for line in results:

@@ -10,9 +10,9 @@ module reset_sim;
   localparam int RUN_CYCLES   = 400;
   localparam int OUTPUTS      = 15;
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Ports and device under test
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   logic         clk       = 1'b0;
   logic         rst_n     = 1'b0;
@@ -77,12 +77,11 @@ module reset_sim;
     .scan_out       (scan_out)
   );
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Checks
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
-  // Outputs are sampled at the falling edge of clk, from the end of the
-  // power-up reset to the end of the run.
+  // Unknown counts per output
   string  names   [OUTPUTS] = '{"gram_ready", "wreq_ready", "wgt_valid", "wgt_last", "wgt_ready_tone",
                                "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_bresp",
                                "s_axi_arready", "s_axi_rvalid", "s_axi_rresp", "irq", "aclk_phase",
@@ -96,6 +95,7 @@ module reset_sim;
   string  phase   = "power-up reset";
   logic   known   [OUTPUTS];
 
+  // Known flags per output
   always_comb begin
     known[0]  = !$isunknown(gram_ready);
     known[1]  = !$isunknown(wreq_ready);
@@ -114,6 +114,7 @@ module reset_sim;
     known[14] = !$isunknown(scan_out);
   end
 
+  // Count unknown samples
   always @(negedge clk) begin
     cycle++;
     if (checking) begin
@@ -130,9 +131,9 @@ module reset_sim;
     end
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Sequence
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // Resets change a quarter period after a rising edge.
   task automatic cycles(input int count);
@@ -147,6 +148,7 @@ module reset_sim;
 
   initial begin
     foreach (unknown[output_index]) unknown[output_index] = 0;
+    // Divider power-up state
     if ($value$plusargs("divider=%d", divider_start)) begin
       force dut.u_clkdiv.aclk_q  = divider_start[1];
       force dut.u_clkdiv.phase_q = divider_start[0];
@@ -155,7 +157,7 @@ module reset_sim;
       release dut.u_clkdiv.phase_q;
     end
 
-    // Power-up: both resets together for their minimum length
+    // Both resets at power-up
     cycles(RESET_CYCLES - 1);
     checking = 1'b1;
     cycles(1);
@@ -180,6 +182,7 @@ module reset_sim;
     phase     = "after axi_rst_n alone";
     cycles(RUN_CYCLES);
 
+    // Report
     for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
       if (unknown[output_index] == 0)
         $display("PASS %-15s known in all %0d samples", names[output_index], samples);

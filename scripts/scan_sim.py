@@ -25,9 +25,9 @@ def fail(message):
     raise CheckError(message)
 
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Inputs
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 def read_chains(path):
     if not os.path.isfile(path):
@@ -90,9 +90,9 @@ def verilog_name(name):
     return "\\" + name + " "
 
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Cell models
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 def liberty_files(platform):
     directory = os.path.join(platform, "lib", "NLDM")
@@ -109,6 +109,7 @@ def liberty_files(platform):
     return files
 
 
+# Clock gate model
 def icg_model(name):
     return f"""module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
@@ -120,6 +121,7 @@ endmodule
 """
 
 
+# Lane as shift registers
 def lane_model(lane_netlist, lane_chains):
     declarations = []
     for direction, name, width, msb, lsb in lane_netlist["ports"]:
@@ -133,7 +135,7 @@ def lane_model(lane_netlist, lane_chains):
             fail(f"lane chain {chain['index']} is on clock {chain['clock']}, the model shifts on clk only")
         index, length = chain["index"], chain["length"]
         lines.append(f"  reg [{length - 1}:0] chain_{index};")
-        # Every SDFH stage inverts, as in the lane netlist.
+        # Inverting stages, as SDFH
         lines.append(f"  always @(posedge clk) if (scan_en) chain_{index} <= "
                      f"~{{chain_{index}[{length - 2}:0], scan_in[{index}]}};" if length > 1 else
                      f"  always @(posedge clk) if (scan_en) chain_{index} <= ~scan_in[{index}];")
@@ -146,6 +148,7 @@ def lane_model(lane_netlist, lane_chains):
 
 
 def write_models(work, platform, netlist, lane):
+    # Liberty cells as Verilog
     cells = os.path.join(work, "cells.v")
     script = " ".join(f"read_liberty -ignore_miss_func {path};" for path in liberty_files(platform))
     run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {cells}"],
@@ -153,6 +156,7 @@ def write_models(work, platform, netlist, lane):
     with open(cells) as handle:
         defined = set(re.findall(r"^module\s+([A-Za-z0-9_]+)", handle.read(), re.M))
 
+    # Models for the remaining cells
     extra = []
     sources = [cells]
     for cell in sorted(set(netlist["instances"].values()) - defined):
@@ -172,9 +176,9 @@ def write_models(work, platform, netlist, lane):
     return sources + [added]
 
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Testbench
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 def bench(netlist, checks, half_ns):
     scan_in_width = port_width(netlist, "scan_in")
@@ -185,6 +189,7 @@ def bench(netlist, checks, half_ns):
              f"  always #{half_ns} clk = ~clk;",
              ""]
 
+    # Device under test
     connections = []
     for direction, name, width, _, _ in netlist["ports"]:
         if direction != "input":
@@ -199,6 +204,7 @@ def bench(netlist, checks, half_ns):
     lines.append(f"  {netlist['module']} dut (" + ",\n    ".join(connections) + ");")
     lines.append("")
 
+    # Counters and state per chain
     for check in checks:
         number = check["number"]
         length = check["length"]
@@ -215,6 +221,7 @@ def bench(netlist, checks, half_ns):
                 lines.append(f"  assign state_{number}[{position}] = dut.{verilog_name(flop)}.QN;")
         lines.append("")
 
+    # Stimulus patterns
     lines.append("  function automatic bit stimulus(input integer shift, input integer length, input integer seed);")
     lines.append("    integer position;")
     lines.append("    reg [31:0] mix;")
@@ -249,6 +256,8 @@ def bench(netlist, checks, half_ns):
     for check in checks:
         number, index, length = check["number"], check["index"], check["length"]
         total = len(PATTERNS) * length
+        # Even positions hold the complement of the bit sent, because each
+        # stage inverts.
         parity = length & 1
         mask = "".join("1" if (position + 1) & 1 else "0" for position in reversed(range(length)))
         lines.append(f"    if (shifts_{number} < {total} && edges_{number} != shifts_{number}) begin")
@@ -285,6 +294,8 @@ def bench(netlist, checks, half_ns):
     lines.append("      $display(\"BENCH END %0d\", cycle);")
     lines.append("      $finish;")
     lines.append("    end")
+
+    # Cycle limit
     limit = max(check["length"] for check in checks) * len(PATTERNS) * 2 + 100
     lines.append(f"    if (cycle > {limit}) begin")
     lines.append("      $display(\"BENCH TIMEOUT %0d\", cycle);")
@@ -296,9 +307,9 @@ def bench(netlist, checks, half_ns):
     return "\n".join(lines) + "\n"
 
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Tools
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 def run(command, log, seconds, cwd=None):
     start = time.time()
@@ -317,9 +328,9 @@ def run(command, log, seconds, cwd=None):
     return time.time() - start
 
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Main
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a stitched netlist")
@@ -392,6 +403,7 @@ def main():
                                "label": f"{lane_name} chain {lane_chain['index']} modelled "
                                         f"({lane_chain['length']}) and {len(stages)} top stages"})
 
+    # Each scan output once
     scan_out = port_width(netlist, "scan_out")
     indices = sorted(check["index"] for check in checks)
     if indices != list(range(scan_out)):
@@ -415,6 +427,7 @@ def main():
     seconds = run([os.path.join(build, "Vscan_bench")], log, options.seconds)
     print(f"NOTE simulated in {seconds:.0f} s")
 
+    # Simulation log
     done = {}
     faults = {}
     ended = False
@@ -436,6 +449,7 @@ def main():
     for fault in faults.get(-1, []):
         results.append(("FAIL", "simulation", " ".join(fault)))
 
+    # Verdict per chain
     for check in sorted(checks, key=lambda check: check["index"]):
         index = check["index"]
         label = f"chain {index}"
