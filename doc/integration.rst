@@ -467,8 +467,8 @@ the trunk (310 ps) and the tap (45 ps) of the Iliamna-MINV Design Plan. The
 lane figures of run flat_final_2 are the earliest and latest register of
 each lane less that lane's clock pin, on the tree that the tree builder
 arranged in the routed lane. The hub tree of run lane_grt_9 was routed
-globally in run lane_grt_12, but its detailed route was stopped (run
-lane_drt_5), so its figure uses placement parasitics. The trunk of run
+globally in run lane_grt_12 and in detail in run lane_drt_8, whose tree
+has not yet been timed, so its figure uses placement parasitics. The trunk of run
 top_clock_3 was timed on a route that kept 85 markers. The main line keeps
 M4 out under the trunk's root run only, which freed the spine's M4 beside
 the column 1 pin field. That trunk was timed on a route with 32 markers
@@ -616,6 +616,7 @@ lane_eco_1                no routed database written
 lane_grt_12               ended at the global route
 lane_drt_5, lane_drt_6    detailed routes stopped or could not be resumed
 lane_drt_7                all rounds run to 943 violations, nothing written
+lane_drt_8                routed database, GDS and views with 943 route markers, no sign-off
 top_route_7, top_clock_2  no DRC
 top_clock_3               route kept 85 markers
 top_route_8               trial kept off the main line
@@ -633,8 +634,8 @@ Item                        Figure                                              
 ==========================  ==========================================================================  ===================
 Lane slack                  setup -764.3 ps at SS (6,136 endpoints, 733.3 ns in all), hold -245.7 ps    lane_signoff_2
                             on scan shift paths, pulse width -276.9 ps on 62 gated store clock pins
-Lane slack, frozen RTL      -55.7 ps at the global route's estimate after repair. The detailed route    lane_grt_12
-                            had 943 violations after its last round and wrote no database               lane_drt_7
+Lane slack, frozen RTL      -167.3 ps of setup (TNS -109.1 ns) and +1.3 ps of hold on the detailed      lane_swap_1
+                            route, which kept 943 markers (-55.7 ps at the global route's estimate)     lane_drt_8
 Lane electrical             4,270 pins over the slew limit at SS (worst 2.20 ns), 20 over               lane_signoff_2
                             capacitance, ``scan_out[0]`` to ``[3]`` without a port buffer
 Lane clocks                 clock slew 661.8 ps at TT on 267 gated store clock pins                     lane_signoff_2
@@ -661,6 +662,7 @@ Top views                   no arcs on the AXI4-Lite ports and ``irq``, ``clk`` 
 The lane is about eight times its first estimate, and the clock insertion
 of both levels together is about 2.3 times its budget. The work still open
 includes a dispatcher change that raises neither the TNS nor the FF hold
-(run top_route_8), the detailed route of the frozen lane in one session
-(runs lane_drt_5 to lane_drt_7) and a clean top route with the trunk
-keep-out (runs top_route_9 to top_route_13).
+(run top_route_8), a clean detailed route of the frozen lane, whose 943
+markers lie mostly in one cluster of register-file logic (run lane_drt_8),
+and a clean top route with the trunk keep-out (runs top_route_9 to
+top_route_14).
