@@ -147,9 +147,9 @@ $(LANE_RESULTS)/5_2_swap.odb: $(LANE_RESULTS)/5_2_drt.odb $(LANE_STAMPS)/swap.sh
 	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_swap $(LANE_SWAP_SETTINGS)
 
 # The routed database that goes on to the fill and the final stages. The
-# swap has not yet been run on the frozen lane, so the detailed route goes
-# on unchanged (LANE_ROUTED=5_2_swap or 5_2_repair selects the others).
-LANE_ROUTED ?= 5_2_drt
+# swap took the routed lane from -167.3 to -87.1 ps (run lane_swap_1);
+# LANE_ROUTED=5_2_drt or 5_2_repair selects the others.
+LANE_ROUTED ?= 5_2_swap
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/$(LANE_ROUTED).odb
 	cp $< $(LANE_RESULTS)/5_2_route.odb

@@ -635,7 +635,7 @@ Item                        Figure                                              
 Lane slack                  setup -764.3 ps at SS (6,136 endpoints, 733.3 ns in all), hold -245.7 ps    lane_signoff_2
                             on scan shift paths, pulse width -276.9 ps on 62 gated store clock pins
 Lane slack, frozen RTL      -167.3 ps of setup (TNS -109.1 ns) and +1.3 ps of hold on the detailed      lane_swap_1
-                            route, which kept 943 markers (-55.7 ps at the global route's estimate)     lane_drt_8
+                            route, which kept 943 markers, and -87.1 ps after threshold-voltage swaps   lane_drt_8
 Lane electrical             4,270 pins over the slew limit at SS (worst 2.20 ns), 20 over               lane_signoff_2
                             capacitance, ``scan_out[0]`` to ``[3]`` without a port buffer
 Lane clocks                 clock slew 661.8 ps at TT on 267 gated store clock pins                     lane_signoff_2

@@ -44,9 +44,13 @@ foreach inst [$block getInsts] {
 # The global router follows every master change, so it is started
 # incrementally first. Its guides of the swapped cells' nets are redone at
 # the end, and the detailed wires are left as they are.
+# The last gasp phase and pin swaps of repair_timing run even with a swap
+# sequence, and on the routed lane they resized 14 cells and swapped the
+# pins of 9 (run lane_swap_1), so both are turned off.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SWAP_MARGIN) \
-  -repair_tns $::env(ECO_SWAP_TNS_PERCENT) -max_passes $::env(ECO_SWAP_PASSES) -verbose
+  -repair_tns $::env(ECO_SWAP_TNS_PERCENT) -max_passes $::env(ECO_SWAP_PASSES) \
+  -skip_last_gasp -skip_pin_swap -verbose
 
 global_route -end_incremental
 report_state after
