@@ -60,7 +60,8 @@ A Gram mantissa enters the V format by a left shift of 8, which is exact.
 The V format covers every Schur complement, because the diagonal of a Schur
 complement of a positive-definite matrix never exceeds that of the Gram. U
 can exceed its range only when a pivot block is close to singular, and then
-saturates.
+saturates. X saturates only when an entry of the inverse is more than 64
+times the largest pivot inverse (section 3.3).
 
 2.2 Accumulation and rounding
 -----------------------------
@@ -125,9 +126,18 @@ The pivot inverse is then
 The pivot unit keeps two shifts per pivot and register set. The U shift
 19 + 8 - 14 - f (limited to 0 to 63) rounds N V into the U format. After the
 last pivot, fmax = max f(k) sets the X format of the tone as
-X = G^-1 2^(16 - fmax). The largest pivot inverse then lies below 2^16, and
-the inverse has 3 bits of headroom. The D shift 3 + fmax - f(k) (limited to
+X = G^-1 2^(13 - fmax). The largest pivot inverse then lies below 2^13, and
+the inverse has 6 bits of headroom. The D shift 6 + fmax - f(k) (limited to
 63) aligns N(k) to the X format in the load term of X(k,k).
+
+An entry of the inverse can exceed the largest pivot inverse when a row with
+a small diagonal is strongly coupled to a later row. In line 1 of the
+headroom test set, entry (1,1) is 14 times the largest pivot inverse. The
+headroom is set so that no tone of the accuracy sets of section 7 reaches the
+limit of the X format. With 3 bits, 9 of the 3,000 tones of the set with
+streams spread over 12 dB reached it. A Gram whose
+inverse exceeds the largest pivot inverse by more than 64 times is still
+possible, and its entry then saturates without a count.
 
 3.4 Pipeline
 ------------
@@ -163,7 +173,7 @@ output shift t is taken from the diagonal alone, as
 t = max(0, bitlen(OR of the positive X(i,i)) - 11). Every entry is rounded
 half up after a right shift by t. Diagonals are limited to 0 to 2047, and
 off-diagonal components to -2048 to 2047. The output exponent is
-t + fmax - 16 - e, with e the Gram exponent, limited to -128 to 127. An
+t + fmax - 13 - e, with e the Gram exponent, limited to -128 to 127. An
 inverse whose exponent is limited has mantissas that are not scaled to it
 (line 11 of the degenerate set).
 
@@ -302,27 +312,45 @@ window 6 gives the fewest entries among the seeds 0 to 199 and the windows
 7 Accuracy
 ==========
 
-The table below gives the largest entry error of the packed inverse,
+The tables below give the largest entry error of the packed inverse,
 relative to the largest entry, against a double-precision inverse of the
-quantized Gram, over 3,000 random MMSE Grams (8x8 channels, Rayleigh or
-exponentially correlated with coefficients 0.3 to 0.95, SNR 0 to 40 dB,
-stream powers spread over 6 dB). The last column compares with the inverse
-of the Gram before quantization, which is dominated by the 12-bit input
-format. Tones whose quantized Gram is not positive definite are left out.
-The figures were produced by ``python3 model/minv_vectors.py --table 3000``.
+quantized Gram, over 3,000 random MMSE Grams normalized so that the largest
+diagonal mantissa is 1024 to 2047 (8x8 channels, Rayleigh or exponentially
+correlated with coefficients 0.3 to 0.95, SNR 0 to 40 dB). The first set has
+its stream powers spread over 6 dB, the second over 12 dB. The column
+"Limited" counts the tones with an entry of the inverse at the limit of the X
+format. The last column compares with the inverse of the Gram before
+quantization, which is dominated by the 12-bit input format. Tones whose
+quantized Gram is not positive definite are left out. The figures were
+produced by ``python3 model/minv_vectors.py --table 3000``, with
+``--spread 12`` for the second set.
 
-=================  ======  ========  ===========  ===========  ===========
-Condition          Tones   Clamped   Median       99th pct.    Unquantized
-=================  ======  ========  ===========  ===========  ===========
-1 to 100           744     0         4.7e-4       7.6e-4       5.7e-3
-100 to 1000        1476    0         7.1e-4       4.6e-3       2.7e-2
-1000 to 10000      641     0         3.3e-3       3.4e-2       1.7e-1
-10000 to 100000    74      3         2.3e-2       4.0e-1       1.4
-above 100000       9       1         2.1e-1       9.3e-1       5.0
-=================  ======  ========  ===========  ===========  ===========
+The figures for streams spread over 6 dB are listed below.
+
+=================  ======  ========  ========  ===========  ===========  ===========
+Condition          Tones   Clamped   Limited   Median       99th pct.    Unquantized
+=================  ======  ========  ========  ===========  ===========  ===========
+1 to 100           744     0         0         6.0e-4       1.1e-3       5.6e-3
+100 to 1000        1476    0         0         8.2e-4       4.9e-3       2.7e-2
+1000 to 10000      641     0         0         3.3e-3       3.2e-2       1.7e-1
+10000 to 100000    74      3         0         2.3e-2       3.7e-1       1.4
+above 100000       9       1         0         2.1e-1       9.0e-1       5.9
+=================  ======  ========  ========  ===========  ===========  ===========
+
+The figures for streams spread over 12 dB are listed below.
+
+=================  ======  ========  ========  ===========  ===========  ===========
+Condition          Tones   Clamped   Limited   Median       99th pct.    Unquantized
+=================  ======  ========  ========  ===========  ===========  ===========
+1 to 100           798     0         0         6.1e-4       9.6e-4       5.6e-3
+100 to 1000        1352    0         0         7.8e-4       3.7e-3       3.5e-2
+1000 to 10000      671     0         0         2.6e-3       2.0e-2       2.1e-1
+10000 to 100000    87      0         0         1.6e-2       2.0e-1       1.1
+above 100000       5       0         0         2.5e-1       3.6e-1       20.8
+=================  ======  ========  ========  ===========  ===========  ===========
 
 The output rounding alone gives 2.4e-4. Up to a condition number of 1000
-the working precision adds less than the output format. Above that the
+the working precision adds about as much as the output format. Above that the
 error grows with the condition number, but it stays well below the error
 that the quantization of the Gram itself causes.
 
@@ -330,8 +358,8 @@ that the quantization of the Gram itself causes.
 ====================
 
 The commands below regenerate the committed outputs and rerun the checks.
-The first writes the test vectors, the second prints the accuracy table,
-the third writes the schedule package and runs the microcode on the update
+The first writes the test vectors, the next two print the accuracy tables,
+the fourth writes the schedule package and runs the microcode on the update
 vectors against the operation-by-operation model, and the last prints the
 schedule summary for 3 to 6 units.
 
@@ -339,6 +367,7 @@ schedule summary for 3 to 6 units.
 
    python3 model/minv_vectors.py --out tests/cases
    python3 model/minv_vectors.py --table 3000
+   python3 model/minv_vectors.py --table 3000 --spread 12
    python3 model/minv_schedule.py --units 6 --seed 146 6 \
        --package rtl/minv_schedule_pkg.sv --check tests/cases/update.gram.hex
    python3 model/minv_schedule.py --sweep

@@ -10,7 +10,7 @@ WIDTH          = 20            # bits per real component in the register file
 FRAC_V         = 8             # Gram and Schur complement entries
 FRAC_U         = 14            # block multipliers U = D^-1 V
 FRAC_N         = 19            # normalized pivot inverse N
-HEADROOM_X     = 3             # inverse entries above the largest pivot inverse
+HEADROOM_X     = 6             # inverse entries above the largest pivot inverse
 ACC_WIDTH      = 2 * WIDTH + 4
 
 X_POINT        = WIDTH - 1 - HEADROOM_X

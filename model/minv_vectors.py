@@ -11,7 +11,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from minv_arith import pack, unpack, upper_index   # noqa: E402
+from minv_arith import WORD_MAX, WORD_MIN, X_POINT, pack, unpack, upper_index   # noqa: E402
 from minv_ops import build, evaluate                # noqa: E402
 
 TONES = 1992
@@ -171,17 +171,49 @@ def degenerate_grams(rng):
     m[7, 0] = -352j
     cases.append(("pivot 11 with entry (0,7) 352j, U(0,7) rounds to 2^19", word_of(m)))
 
-    # X(4,6) rounds up from an exact tie, -3705.5 LSB, after an odd first
-    # product. The word was found by a search over Grams drawn like the update
+    # X(4,6) rounds up from an exact tie, 103.5 LSB, after an odd partial
+    # sum. The word was found by a search over Grams drawn like the update
     # set, which is too long to repeat here.
     tie = int(
-        "fa87ede5f409829a6385d14b2afdd924f2f7cb7fe30db002"
-        "f8b0950a508afb6ef310707305cefcff3fd6e6b10b002e27"
-        "e35fecfe6fb909df5ff660b3010f30f20025fc2fcd037041"
-        "ffd03b18802bf04115121109fd805efa902608df2e05efe2", 16)
+        "f924ecb61ee012004124a1f60ef11b17a0670cb2f118f0f4"
+        "fdd341e6f48708a07100e14cf921a605021e06c00b0680b7"
+        "ff51400901920220c90bf0091a9fe10d606c11507f0920b7"
+        "0601590bafac1e504f16a07318eff40ce03c0460a8f841c3", 16)
     cases.append(("X(4,6) on a rounding tie after an odd partial sum", tie))
 
     return cases
+
+
+# ----------------------------------------------------------------------------
+# Grams whose inverse exceeds the largest pivot inverse
+# ----------------------------------------------------------------------------
+
+# Entry (1,1) of this Gram's inverse is 3152 x 2^-16, about 14 times its
+# largest pivot inverse, because row 1 has a small diagonal and is strongly
+# coupled to later rows.
+COUPLED_ROW = int(
+    "024416b0ab3682a6738313bff93f91f81ff3028fe80fdf1cede04801afd6fcffb10580e7"
+    "fd1f5a084f70f5bf9a08ff7bf6d00d0c0f2801d04afebfbe06c0b5fc7ffdfbbffd03603d"
+    "01f03805ff9a0bdf57fdefda08dee70a804eff3010febff3", 16)
+
+
+def headroom_grams(rng, count=8):
+    """Grams with an inverse entry more than 8 times the largest pivot inverse."""
+    words = [COUPLED_ROW]
+    ops = build()
+    limit = 1 << (X_POINT + 3)
+    while len(words) < count:
+        kind = rng.integers(3)
+        rho_rx = 0.0 if kind == 0 else rng.uniform(0.3, 0.95)
+        rho_tx = 0.0 if kind < 2 else rng.uniform(0.3, 0.95)
+        snr_db = rng.uniform(0.0, 40.0)
+        word = quantize(mmse_gram(rng, snr_db, rho_rx, rho_tx, 12.0))
+        _, clamp, state = evaluate(word, ops)
+        largest = max(abs(part) for name, value in state.values.items()
+                      if name[0] == "X" for part in value)
+        if not clamp and largest >= limit:
+            words.append(word)
+    return words
 
 
 # ----------------------------------------------------------------------------
@@ -212,7 +244,13 @@ def write_set(directory, name, words):
     return sat
 
 
-def error_table(count):
+def x_limited(state):
+    """True when an entry of the inverse reached the limit of the X format."""
+    return any(part in (WORD_MAX, WORD_MIN) for name, value in state.values.items()
+               if name[0] == "X" for part in value)
+
+
+def error_table(count, spread_db):
     """Largest entry error against a double-precision inverse, by condition."""
     rng = np.random.default_rng(SEED + 1)
     ops = build()
@@ -223,9 +261,9 @@ def error_table(count):
         rho_rx = 0.0 if kind == 0 else rng.uniform(0.3, 0.95)
         rho_tx = 0.0 if kind < 2 else rng.uniform(0.3, 0.95)
         snr_db = rng.uniform(0.0, 40.0)
-        gram = mmse_gram(rng, snr_db, rho_rx, rho_tx, 6.0)
+        gram = mmse_gram(rng, snr_db, rho_rx, rho_tx, spread_db)
         word = quantize(gram)
-        out, clamp, _ = evaluate(word, ops)
+        out, clamp, state = evaluate(word, ops)
         quantized = decode(word)
         if np.min(np.linalg.eigvalsh(quantized)) <= 0:
             condition = float("inf")
@@ -239,11 +277,12 @@ def error_table(count):
                        if reference is not None else float("nan"))
         for edge in bins:
             if edge[0] <= condition < edge[1]:
-                rows[edge].append((error_model, error_exact, clamp))
+                rows[edge].append((error_model, error_exact, clamp, x_limited(state)))
                 break
     lines = []
-    lines.append("%-18s %6s %8s %12s %12s %12s" % ("condition", "tones", "clamped",
-                                                    "median", "99th pct", "vs exact"))
+    lines.append("%-18s %6s %8s %8s %12s %12s %12s" % ("condition", "tones", "clamped",
+                                                        "limited", "median", "99th pct",
+                                                        "vs exact"))
     for edge in bins:
         data = rows[edge]
         if not data:
@@ -251,8 +290,8 @@ def error_table(count):
         model = np.array([d[0] for d in data if not np.isnan(d[0])])
         exact = np.array([d[1] for d in data])
         label = "%g to %g" % edge if edge[1] != float("inf") else "above %g" % edge[0]
-        lines.append("%-18s %6d %8d %12.2e %12.2e %12.2e" % (
-            label, len(data), sum(d[2] for d in data),
+        lines.append("%-18s %6d %8d %8d %12.2e %12.2e %12.2e" % (
+            label, len(data), sum(d[2] for d in data), sum(d[3] for d in data),
             np.median(model), np.percentile(model, 99), np.median(exact)))
     return "\n".join(lines)
 
@@ -262,6 +301,8 @@ def main():
     parser.add_argument("--out", help="folder for the vector files")
     parser.add_argument("--table", type=int, metavar="TONES",
                         help="print the error table over this many random tones")
+    parser.add_argument("--spread", type=float, default=6.0, metavar="DB",
+                        help="spread of the stream powers in the error table")
     args = parser.parse_args()
     if args.out:
         rng = np.random.default_rng(SEED)
@@ -271,8 +312,10 @@ def main():
         sat = write_set(args.out, "degenerate", [w for _, w in cases])
         for line, ((name, _), flag) in enumerate(zip(cases, sat)):
             print("degenerate line %2d: clamp %d, %s" % (line + 1, flag, name))
+        sat = write_set(args.out, "headroom", headroom_grams(rng))
+        print("headroom: %d tones, %d clamped" % (len(sat), sum(sat)))
     if args.table:
-        print(error_table(args.table))
+        print(error_table(args.table, args.spread))
     if not (args.out or args.table):
         parser.error("nothing to do")
 

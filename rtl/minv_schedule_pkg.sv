@@ -19,7 +19,7 @@ package minv_schedule_pkg;
   localparam int FRAC_V        = 8;
   localparam int FRAC_U        = 14;
   localparam int FRAC_N        = 19;
-  localparam int X_POINT       = 16;
+  localparam int X_POINT       = 13;
   localparam int ACC_WIDTH     = 44;
   localparam int ACCUMULATORS  = 2;
   localparam int READ_REQUEST  = 60;
