@@ -111,7 +111,8 @@ Port                   Dir    Width   Function
 ``wgt_data``           out    192     weight beat
 ``wgt_last``           out    1       fourth beat
 ``wgt_ready_tone``     out    1       slot state at the read (section 5.3)
-``sts_idle``           out    1       no Gram queued, assembled or in the pipeline
+``sts_idle``           out    1       no Gram queued, in assembly from its first beat, or in
+                                      the pipeline
 ``sts_done``           out    1       one-cycle pulse when an inverse of a current Gram is
                                       written to the store
 ``sts_done_parity``    out    1       update parity of that inverse
@@ -178,10 +179,12 @@ Special cases are handled as follows.
 
 * A beat with ``gram_sof`` high that arrives while a Gram is partly received
   drops the partial Gram. It increments ``DROP_COUNT.partial`` and sets
-  ``IRQ_STATUS.error``. The beat itself starts the new update.
-* Gram k with k equal to or above ``TONES`` is accepted and discarded. Each
-  such Gram increments ``DROP_COUNT.excess`` and sets ``IRQ_STATUS.error``
-  once, when its first beat is transferred.
+  ``IRQ_STATUS.error``. It is counted when the ``gram_sof`` beat leaves the
+  link buffer for its lane. The beat itself starts the new update.
+* Gram k with k equal to or above the ``clk`` copy of ``TONES`` at the edge
+  where its first beat is transferred is accepted and discarded. Each such
+  Gram increments ``DROP_COUNT.excess`` and sets ``IRQ_STATUS.error`` once,
+  when its first beat leaves the link buffer.
 * Beats before the first ``gram_sof`` after a core reset are counted as an
   update of parity 0 that started at reset.
 * A ``gram_sof`` inside a Gram that is already excess ends that Gram without
@@ -313,12 +316,14 @@ Offset  Name              Access  Reset         Fields
 0x03C   ``SAT_COUNT7``    RO      0x00000000    [15:0] saturation counter of lane 7
 ======  ================  ======  ============  ==============================================
 
-A write of ``TONES`` is limited after its byte strobes are applied. A value
+A write of ``TONES`` is limited after its byte strobes are applied. The limit
+applies to bits 11:0 after the strobes, so a write of 0x1000 stores 0. A value
 above 2048 stores 2048, and a value of 0 drops every Gram. A bit of
 ``IRQ_STATUS`` is cleared by writing 1 to it, and ``CLEAR`` reads 0.
 
 ``STATUS[1]`` is set by the first beat of an update and cleared when the
-update is done. ``UPDATE_COUNT``, ``IRQ_STATUS`` and ``DROP_COUNT`` are
+update is done. ``STATUS[2]`` is set within 64 ``clk`` cycles of the last
+inverse write. ``UPDATE_COUNT``, ``IRQ_STATUS`` and ``DROP_COUNT`` are
 AXI4-Lite registers and follow the AXI4-Lite reset. Events from the core that
 arrive while ``axi_rst_n`` is asserted are lost. The saturation counters are
 held in the lanes and follow the core reset.
@@ -338,9 +343,10 @@ core reach the ``aclk`` registers within 16 ``clk`` cycles.
 6.4 Interrupt
 -------------
 
-``IRQ_STATUS.done`` is set when the number of inverses of current Grams
-written back since the update started reaches the ``clk`` copy of ``TONES``,
-at most 32 ``clk`` cycles after the last of them is written.
+``IRQ_STATUS.done`` is set once for each update, when the number of inverses
+of current Grams written back since the update started is equal to or above
+the ``clk`` copy of ``TONES``, at most 32 ``clk`` cycles after the last of them
+is written.
 ``IRQ_STATUS.error`` is set by each dropped Gram. ``irq`` is high while any
 bit of ``IRQ_STATUS`` is set with its ``IRQ_ENABLE`` bit, and is driven by a
 register. A lane's saturation counter increments once for each tone in which
@@ -383,7 +389,7 @@ Reset           Effect when asserted alone
                 low from that edge, and transfers accepted before it are
                 lost. Responses stop within 10 cycles of the fall. The
                 AXI4-Lite slave stays up, reads ``STATUS[0]`` = 1 and keeps
-                ``TONES`` and ``IRQ_ENABLE``.
+                ``TONES`` and ``IRQ_ENABLE``. ``STATUS[1]`` is cleared.
 ``axi_rst_n``   The AXI4-Lite registers are reset on ``aclk``.
                 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
                 ``s_axi_arready``, ``s_axi_rvalid`` and ``irq`` are low within

@@ -130,6 +130,10 @@ module minv_ctrl_ring (
   logic [7:0]  done_match_q;
   logic [3:0]  done_increment_q;
   logic [11:0] done_count_q;
+  logic [4:0]  start_delay_q;
+  logic [4:0]  parity_delay_q;
+  logic        start_match_q;
+  logic        start_increment_q;
   logic        active_q;
   logic        done_q;
   logic        idle_q;
@@ -143,23 +147,39 @@ module minv_ctrl_ring (
     end
   end
 
-  assign done_next = active_q && !update_start && (done_count_q >= tones);
-
-  // Write-backs already in the pipeline when an update starts carry the old
-  // parity, so the increment is dropped together with the count.
+  // The start and parity of an update reach the tap stage five cycles after
+  // the dispatcher, together with the done pulse of a write-back in the cycle
+  // where the lanes see gram_sof. Pulses ahead of the start are then counted
+  // for the ending update, in the order of the slot state.
   always_ff @(posedge clk) begin
     if (!spine_rst_n) begin
-      done_match_q     <= 8'd0;
-      done_increment_q <= 4'd0;
-      done_count_q     <= 12'd0;
-      active_q         <= 1'b0;
-      done_q           <= 1'b0;
+      start_delay_q  <= 5'd0;
+      parity_delay_q <= 5'd0;
     end else begin
-      done_match_q     <= tap_done & ~(tap_done_parity ^ {8{update_parity}});
-      done_increment_q <= update_start ? 4'd0 : done_sum;
-      done_count_q     <= update_start ? 12'd0 : done_count_q + {8'd0, done_increment_q};
-      active_q         <= update_start || (active_q && !done_next);
-      done_q           <= done_next;
+      start_delay_q  <= {start_delay_q[3:0], update_start};
+      parity_delay_q <= {parity_delay_q[3:0], update_parity};
+    end
+  end
+
+  assign done_next = active_q && (done_count_q >= tones);
+
+  always_ff @(posedge clk) begin
+    if (!spine_rst_n) begin
+      done_match_q      <= 8'd0;
+      start_match_q     <= 1'b0;
+      done_increment_q  <= 4'd0;
+      start_increment_q <= 1'b0;
+      done_count_q      <= 12'd0;
+      active_q          <= 1'b0;
+      done_q            <= 1'b0;
+    end else begin
+      done_match_q      <= tap_done & ~(tap_done_parity ^ {8{parity_delay_q[4]}});
+      start_match_q     <= start_delay_q[4];
+      done_increment_q  <= done_sum;
+      start_increment_q <= start_match_q;
+      done_count_q      <= (start_increment_q ? 12'd0 : done_count_q) + {8'd0, done_increment_q};
+      active_q          <= start_increment_q || (active_q && !done_next);
+      done_q            <= done_next;
     end
   end
 

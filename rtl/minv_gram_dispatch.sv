@@ -42,9 +42,12 @@ module minv_gram_dispatch (
   logic        head_valid_q;
   logic        head_sof_q;
   logic [95:0] head_data_q;
+  logic [11:0] head_tones_q;
   logic        skid_valid_q;
   logic        skid_sof_q;
   logic [95:0] skid_data_q;
+  logic [11:0] skid_tones_q;
+  logic [11:0] tones_q;
   logic        started_q;
   logic        parity_q;
   logic        update_start_q;
@@ -78,14 +81,18 @@ module minv_gram_dispatch (
     .gated_clk   (skid_clk)
   );
 
+  // Each entry keeps the tone count in force at its transfer, which judges
+  // a beat 0 as excess when it leaves the buffer.
   always_ff @(posedge head_clk) begin
-    head_sof_q  <= skid_valid_q ? skid_sof_q : gram_sof;
-    head_data_q <= skid_valid_q ? skid_data_q : gram_data;
+    head_sof_q   <= skid_valid_q ? skid_sof_q : gram_sof;
+    head_data_q  <= skid_valid_q ? skid_data_q : gram_data;
+    head_tones_q <= skid_valid_q ? skid_tones_q : tones_q;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_sof_q  <= gram_sof;
-    skid_data_q <= gram_data;
+    skid_sof_q   <= gram_sof;
+    skid_data_q  <= gram_data;
+    skid_tones_q <= tones_q;
   end
 
   always_ff @(posedge clk) begin
@@ -96,6 +103,10 @@ module minv_gram_dispatch (
       head_valid_q <= head_free ? (skid_valid_q || link_fire) : 1'b1;
       skid_valid_q <= skid_valid_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tones_q <= tones;
   end
 
   // gram_ready drops with the early reset, so that it is low from the edge
@@ -128,7 +139,6 @@ module minv_gram_dispatch (
   // Counters and lane select
   // ==========================================================================
 
-  logic [11:0] tones_q;
   logic [2:0]  beat_q;
   logic [11:0] gram_index_q;
   logic        discard_q;
@@ -155,12 +165,8 @@ module minv_gram_dispatch (
   logic [7:0]  credit_return;
   logic [7:0]  consume_mask;
 
-  always_ff @(posedge clk) begin
-    tones_q <= tones;
-  end
-
-  assign excess_first = (tones_q == 12'd0);
-  assign excess_next  = (gram_index_q >= tones_q);
+  assign excess_first = (head_tones_q == 12'd0);
+  assign excess_next  = (gram_index_q >= head_tones_q);
 
   // A beat with gram_sof is beat 0 of Gram 0 of a new update.
   assign head_beat    = head_sof_q ? 3'd0 : beat_q;

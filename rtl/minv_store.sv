@@ -112,14 +112,16 @@ module minv_store (
   // The start of an update reaches the lane together with the last beat of
   // older updates at the latest, and at least one cycle ahead of the first
   // beat of the new one. A Gram in assembly at that time, or started in the
-  // same cycle, is therefore stale.
+  // same cycle, is therefore stale. A Gram that is not complete by then never
+  // gets its remaining beats, so it no longer keeps the lane busy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       assembly_busy  <= 1'b0;
       assembly_full  <= 1'b0;
       assembly_stale <= 1'b0;
     end else begin
-      assembly_busy  <= (assembly_busy & ~grant_gram) | gram_in_valid;
+      assembly_busy  <= gram_in_sof ? (assembly_full & ~grant_gram) | assembly_load[7]
+                                    : (assembly_busy & ~grant_gram) | gram_in_valid;
       assembly_full  <= (assembly_full & ~grant_gram) | assembly_load[7];
       assembly_stale <= gram_in_sof | (assembly_stale & ~assembly_load[0]);
     end
