@@ -56,7 +56,11 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=reset_cdc",
-      "+test=write_reset"
+      "+test=write_reset",
+      "+test=headroom",
+      "+test=idle",
+      "+test=restart",
+      "+test=excess"
     ],
     "instance": "dut.g_lane[0].u_lane"
   },

@@ -63,7 +63,11 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=reset_cdc",
-      "+test=write_reset"
+      "+test=write_reset",
+      "+test=headroom",
+      "+test=idle",
+      "+test=restart",
+      "+test=excess"
     ]
   },
   "spec": "doc/interface.rst",

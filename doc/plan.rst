@@ -718,10 +718,16 @@ the lane's clock tree on placement, but that lane did not converge in
 global route, so the gates are not part of the frozen RTL.
 
 A later change of the RTL needs a reason from a report, a review or a
-failing test, and its commit message gives that reason. One such change has
-been made since run lane_route_4. The round stage of the multiply-accumulate
-unit writes its increment as a prefix of AND gates, because the worst paths
-of the placed lane ran through the ripple carry that synthesis made of it
-(runs lane_place_15 to 17). The misses that such a change may address, such
-as the placed setup slack of the lane and its size, are listed with their
-figures among the open items of the sign-off configuration.
+failing test, and its commit message gives that reason. Three such changes
+have been made since run lane_route_4. The round stage of the
+multiply-accumulate unit writes its increment as a prefix of AND gates,
+because the worst paths of the placed lane ran through the ripple carry that
+synthesis made of it (runs lane_place_15 to 17). The X format of the inverse
+has 6 bits of headroom instead of 3, because some inverse entries of
+well-conditioned Grams saturated (commit f432a0c). Three faults at the ports
+are mended in the store, the done count and the dispatcher (commit aa1b7d9).
+The bench has a run for each of these four faults that fails without its
+mend. Every layout run before commit aa1b7d9 is of the earlier RTL. The
+misses that such a change may address, such as the placed setup slack of the
+lane and its size, are listed with their figures among the open items of the
+sign-off configuration.

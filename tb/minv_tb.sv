@@ -52,6 +52,8 @@ module minv_tb;
 
   localparam int          SET_UPDATE        = 0;
   localparam int          SET_DEGENERATE    = 1;
+  localparam int          SET_HEADROOM      = 2;
+  localparam int          SETS              = 3;
   localparam int          TAG_SET           = 4096;
 
   // ==========================================================================
@@ -191,10 +193,10 @@ module minv_tb;
   // Vectors
   // ==========================================================================
 
-  logic [767:0] vector_gram    [2 * TAG_SET];
-  logic [767:0] vector_inverse [2 * TAG_SET];
-  logic [7:0]   vector_clamp   [2 * TAG_SET];
-  int           set_size       [2];
+  logic [767:0] vector_gram    [SETS * TAG_SET];
+  logic [767:0] vector_inverse [SETS * TAG_SET];
+  logic [7:0]   vector_clamp   [SETS * TAG_SET];
+  int           set_size       [SETS];
 
   function automatic bit is_hex(input string text);
     for (int i = 0; i < text.len(); i++) begin
@@ -804,6 +806,16 @@ module minv_tb;
     gram_sof   = 1'b0;
   endtask
 
+  // Return between the falling edges before the given edge, so that a Gram
+  // pushed now on a quiet link has its first beat transferred at that edge
+  task automatic send_at(input longint at);
+    if (cycle >= at - 1)
+      error($sformatf("bench: edge %0d for a first beat already passed", at));
+    while (cycle < at - 2)
+      @(negedge clk);
+    #(period_ns / 4.0);
+  endtask
+
   // ==========================================================================
   // Weight reads and their responses
   // ==========================================================================
@@ -822,6 +834,7 @@ module minv_tb;
   int       lane_reads_quiet [LANES];
   bit       result_ready [int];
   int       result_version [int];
+  logic [767:0] result_word [int];
   longint   ready_first  [TONE_SLOTS];
   longint   ready_before [TONE_SLOTS];
   logic [767:0] response_word  = '0;
@@ -993,6 +1006,7 @@ module minv_tb;
               ready_before[request.tone] = store;
             result_ready[request.id]   = response_ready;
             result_version[request.id] = version;
+            result_word[request.id]    = response_word;
             void'(pending.pop_front());
           end
         end
@@ -1074,6 +1088,24 @@ module minv_tb;
   task automatic wait_result(input int id);
     while (!result_version.exists(id))
       @(negedge clk);
+  endtask
+
+  // Transfer a request exactly at the given edge. The request port must be
+  // free of queued commands and of requests in the three edges before.
+  task automatic request_at(input int tone, input longint at, output int id);
+    while (cycle < at - 1)
+      @(negedge clk);
+    if (cycle != at - 1 || request_commands.size() > 0 || requests_sent < request_count ||
+        wreq_ready !== 1'b1 || !rst_n)
+      error($sformatf("bench: no request can be placed at edge %0d", at));
+    wreq_valid = 1'b1;
+    wreq_tone  = tone[10:0];
+    id         = request_count;
+    request_count++;
+    request_taken(tone, 1'b0, at);
+    @(negedge clk);
+    wreq_valid = 1'b0;
+    wreq_tone  = 11'($urandom);
   endtask
 
   // ==========================================================================
@@ -2934,6 +2966,500 @@ module minv_tb;
     $display("TONES writes cut by axi_rst_n: %0d of 28 left the core on an unexpected count", misses);
   endtask
 
+  // --------------------------------------------------------------------------
+  // headroom: inverses with entries far above the largest pivot inverse
+  // --------------------------------------------------------------------------
+
+  // Line 1 of the headroom set, a Gram of condition 459 (diagonal mantissas
+  // 959, 98, 462, 339, 872, 342, 1452 and 544 at exponent 2). The entry (1,1)
+  // of its inverse is 3152 x 2^-16, more than 8 times its largest pivot
+  // inverse, so a format with 3 bits of headroom saturates it.
+  localparam logic [767:0] COUPLED_GRAM =
+    768'h024416b0ab3682a6738313bff93f91f81ff3028fe80fdf1cede04801afd6fcffb10580e7fd1f5a084f70f5bf9a08ff7bf6d00d0c0f2801d04afebfbe06c0b5fc7ffdfbbffd03603d01f03805ff9a0bdf57fdefda08dee70a804eff3010febff3;
+  localparam int           COUPLED_EXPONENT = -15;
+  localparam int           COUPLED_DIAGONAL = 1577;
+  localparam int           COUPLED_MARGIN   = 2;
+
+  // The inverse of line 1 is judged by its exponent and entry (1,1) alone,
+  // so that this check does not rest on the expected inverse file.
+  task automatic check_coupled_reads(input int tones [$], output int count);
+    int ids [$];
+    foreach (tones[i])
+      ids.push_back(post_read(tones[i], 1'b1));
+    wait_responses();
+    count = 0;
+    foreach (ids[i]) begin
+      logic [767:0] word     = result_word[ids[i]];
+      int           exponent = int'($signed(word[767:760]));
+      int           diagonal = int'(word[693:683]);
+      if (!result_ready[ids[i]] || exponent != COUPLED_EXPONENT || diagonal < COUPLED_DIAGONAL - COUPLED_MARGIN ||
+          diagonal > COUPLED_DIAGONAL + COUPLED_MARGIN)
+        error($sformatf("tone %0d, headroom line 1: ready %0d, exponent %0d, entry (1,1) %0d; expected ready 1, %0d, %0d +- %0d",
+                        tones[i], result_ready[ids[i]], exponent, diagonal, COUPLED_EXPONENT, COUPLED_DIAGONAL,
+                        COUPLED_MARGIN));
+      count++;
+    end
+  endtask
+
+  task automatic run_headroom();
+    int          vectors = set_size[SET_HEADROOM];
+    int          pairs   = LANES * vectors;
+    int          updates = 0;
+    int          checked = 0;
+    int          count;
+    int          alone [$];
+    int          sat_before [LANES];
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    if (vectors == 0)
+      return;
+    if (tag_gram(make_tag(SET_HEADROOM, 0)) !== COUPLED_GRAM)
+      error("headroom set: line 1 is not the coupled-row Gram");
+    for (int i = 0; i < vectors; i++)
+      if (tag_clamp(make_tag(SET_HEADROOM, i)) != 0)
+        error($sformatf("headroom set: line %0d clamps a pivot", i + 1));
+    for (int lane = 0; lane < LANES; lane++) begin
+      axi_read(REG_SAT_COUNT0 + 12'(4 * lane), data, response);
+      sat_before[lane] = data;
+    end
+    axi_write(REG_IRQ_ENABLE, 32'h1);
+
+    // Line 1 alone in lane 0
+    set_tones(1);
+    push_gram(make_tag(SET_HEADROOM, 0), 1'b1, 0);
+    wait_idle();
+    alone.push_back(0);
+    check_coupled_reads(alone, count);
+    checked += count;
+    updates++;
+
+    // Every lane inverts every vector. Gram 8i + L of the sequence is
+    // vector (i + L) mod the set size.
+    for (int start = 0; start < pairs; start += TONE_SLOTS) begin
+      int tones = (pairs - start < TONE_SLOTS) ? pairs - start : TONE_SLOTS;
+      int coupled [$];
+      set_tones(tones);
+      for (int gram = 0; gram < tones; gram++) begin
+        int vector = ((start + gram) / LANES + gram % LANES) % vectors;
+        push_gram(make_tag(SET_HEADROOM, vector), gram == 0, 0);
+        if (vector == 0)
+          coupled.push_back(gram);
+      end
+      start_reader(tones, 5);
+      wait_grams_sent();
+      stop_reader();
+      wait_idle();
+      sweep(0, tones);
+      check_coupled_reads(coupled, count);
+      checked += count;
+      updates++;
+    end
+    $display("headroom tones: %0d, lanes: %0d, line 1 checked in %0d reads", vectors, LANES, checked);
+    if (checked != LANES + 1)
+      error($sformatf("headroom line 1 read %0d times, expected once alone and once in every lane", checked));
+
+    // No pivot is clamped, so no saturation counter moves
+    expect_clamps();
+    for (int lane = 0; lane < LANES; lane++)
+      axi_expect(REG_SAT_COUNT0 + 12'(4 * lane), sat_before[lane]);
+    axi_expect(REG_UPDATE_COUNT, 32'(updates));
+    axi_expect(REG_IRQ_STATUS, 32'h1);
+    expect_irq(1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // idle: every lane idle after a partial drop
+  // --------------------------------------------------------------------------
+
+  localparam int IDLE_CYCLES = 64;
+
+  // Poll the tones in turn until each has returned its newest inverse, and
+  // return the latest store edge among the first such reads. Every one of
+  // those inverses is written before that edge.
+  task automatic poll_newest(input int tones [$], output longint written);
+    longint seen [int];
+    int     ids [$];
+    int     id_tone [$];
+    longint id_edge [$];
+    longint start = cycle;
+    written = -1;
+    while (seen.size() < tones.size() && cycle - start < 4000) begin
+      foreach (tones[i])
+        if (!seen.exists(tones[i])) begin
+          int id;
+          request_tone(tones[i], 1'b0, id);
+          ids.push_back(id);
+          id_tone.push_back(tones[i]);
+          id_edge.push_back(last_request_edge);
+        end
+      foreach (ids[i])
+        if (result_version.exists(ids[i]) && result_version[ids[i]] == 2 * history[id_tone[i]].size() - 1 &&
+            (!seen.exists(id_tone[i]) || seen[id_tone[i]] > id_edge[i] + STORE_DELAY))
+          seen[id_tone[i]] = id_edge[i] + STORE_DELAY;
+    end
+    wait_responses();
+    foreach (ids[i])
+      if (result_version[ids[i]] == 2 * history[id_tone[i]].size() - 1 &&
+          (!seen.exists(id_tone[i]) || seen[id_tone[i]] > id_edge[i] + STORE_DELAY))
+        seen[id_tone[i]] = id_edge[i] + STORE_DELAY;
+    if (seen.size() < tones.size())
+      error($sformatf("only %0d of %0d tones returned their newest inverse", seen.size(), tones.size()));
+    foreach (seen[tone])
+      if (seen[tone] > written)
+        written = seen[tone];
+  endtask
+
+  // STATUS[2] is set within 64 cycles of the last inverse write and reaches
+  // the register within the 16 cycles of the crossing. Registers are read
+  // back to back until one is read after that bound, which must show idle.
+  task automatic expect_idle_after(input longint written);
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      deadline  = written + IDLE_CYCLES + STATUS_CYCLES;
+    longint      idle_edge = -1;
+    do begin
+      axi_read(REG_STATUS, data, response);
+      if (data[2] === 1'b1 && idle_edge < 0)
+        idle_edge = ar_edge;
+    end while (ar_edge <= deadline);
+    if (data[2] !== 1'b1)
+      error($sformatf("STATUS 0x%08h at edge %0d, %0d cycles after the last inverse write by edge %0d", data, ar_edge,
+                      ar_edge - written, written));
+    else
+      $display("lanes idle in STATUS from edge %0d, last inverse written by edge %0d", idle_edge, written);
+  endtask
+
+  // Grams 0 to 3, the first beats of Gram 4 and an update of Gram 0 alone.
+  // Gram 4 is dropped in lane 4, which must then count as idle.
+  task automatic run_idle();
+    int          tones [$] = '{0, 1, 2, 3};
+    logic [31:0] count;
+    logic [1:0]  response;
+
+    set_tones(8);
+    axi_write(REG_IRQ_ENABLE, 32'h3);
+    for (int length = 1; length < 8; length++) begin
+      int     first = 200 * length;
+      longint written;
+      axi_read(REG_UPDATE_COUNT, count, response);
+      push_update(SET_UPDATE, first, 4);
+      push_gram(make_tag(SET_UPDATE, first + 4), 1'b0, 0, length);
+      push_gram(make_tag(SET_UPDATE, first + 5), 1'b1, 0);
+      wait_grams_sent();
+      poll_newest(tones, written);
+      $display("partial Gram of %0d beats", length);
+      expect_idle_after(written);
+      if (length == 3) begin
+        repeat (2000) @(negedge clk);
+        axi_expect(REG_STATUS, 32'h6, 32'h7);
+      end
+      expect_drops();
+      axi_expect(REG_UPDATE_COUNT, count);
+      axi_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+      axi_write(REG_IRQ_STATUS, 32'h3);
+
+      // A full update, done with every inverse ready
+      push_update(SET_UPDATE, first + 100, 8);
+      wait_idle();
+      axi_expect(REG_UPDATE_COUNT, count + 1);
+      axi_expect(REG_IRQ_STATUS, 32'h1);
+      sweep(0, 8);
+      axi_write(REG_IRQ_STATUS, 32'h3);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // restart: the next update starting just after the last inverse
+  // --------------------------------------------------------------------------
+
+  localparam int RESTART_IDLE  = 36;
+  localparam int RESTART_LATE  = 60;
+  localparam int RESTART_POLL  = 100;
+
+  int restart_first = 0;
+
+  // Each pass starts from a core reset of 16 cycles, and the first beat is
+  // transferred the given number of cycles after its release, so the lanes
+  // run from the same phase of their tone frames in every pass. After 36
+  // cycles tones 2 to 7 share the last frame, after 60 tone 7 has the last
+  // frame to itself. With waiting set, an update of
+  // Gram 0 alone goes first, and Gram 0 of the update of 8 Grams then waits
+  // in lane 0 for that stale Gram of its slot. Each pass takes new vectors,
+  // so that the reads tell the inverses of earlier passes apart.
+  task automatic restart_begin(input bit waiting, input int lead, output longint origin, output logic [31:0] count);
+    logic [1:0] response;
+    longint     planned;
+    wait_idle();
+    axi_write(REG_IRQ_STATUS, 32'h3);
+    axi_read(REG_UPDATE_COUNT, count, response);
+    irq_rise_cycle = -1;
+    axi_sample();
+    pulse_resets(1'b1, 1'b0, RESET_MIN_CYCLES);
+    origin  = core_release_edge;
+    planned = origin + lead + (waiting ? 8 : 0);
+    restart_first = (restart_first + 2 * LANES + 1) % (set_size[SET_UPDATE] - 2 * LANES);
+    send_at(origin + lead);
+    if (waiting)
+      push_update(SET_UPDATE, restart_first + LANES, 1);
+    push_update(SET_UPDATE, restart_first, LANES);
+    wait_grams_sent();
+    if (model_sof_edge != planned)
+      error($sformatf("bench: update sent at edge %0d, planned for %0d", model_sof_edge, planned));
+  endtask
+
+  // First edge, counted from the release, of reads every 4 cycles at which
+  // the tone reads ready. The first ready read lies up to 3 edges after the
+  // first edge that a single read would find ready.
+  task automatic restart_poll(input bit waiting, input int lead, input int tone, output longint found);
+    longint      origin;
+    logic [31:0] count;
+    int          ids [$];
+    longint      edges [$];
+    restart_begin(waiting, lead, origin, count);
+    found = -1;
+    for (longint at = origin + lead + RESTART_POLL; found < 0 && at < origin + 2000; at += 4) begin
+      int id;
+      request_at(tone, at, id);
+      ids.push_back(id);
+      edges.push_back(at - origin);
+      foreach (ids[i])
+        if (found < 0 && result_version.exists(ids[i]) && result_ready[ids[i]])
+          found = edges[i];
+    end
+    wait_responses();
+    foreach (ids[i])
+      if (result_ready[ids[i]] && edges[i] < found)
+        found = edges[i];
+    if (found < 0)
+      error($sformatf("bench: tone %0d never read ready", tone));
+    else if (found == edges[0])
+      error($sformatf("bench: tone %0d ready at the first read", tone));
+  endtask
+
+  // A single read at the given edge from the release
+  task automatic restart_probe(input bit waiting, input int lead, input int tone, input longint at, output bit ready);
+    longint      origin;
+    logic [31:0] count;
+    int          id;
+    restart_begin(waiting, lead, origin, count);
+    request_at(tone, origin + at, id);
+    wait_responses();
+    ready = result_ready[id];
+  endtask
+
+  // The edge R from the release of the first single read that finds the last
+  // inverse of the update ready. A read one edge earlier finds its Gram.
+  task automatic restart_calibrate(input bit waiting, input int lead, output longint last);
+    longint coarse [LANES];
+    longint latest = -1;
+    last = -1;
+    for (int tone = 0; tone < LANES; tone++) begin
+      restart_poll(waiting, lead, tone, coarse[tone]);
+      if (coarse[tone] > latest)
+        latest = coarse[tone];
+    end
+    for (int tone = 0; tone < LANES; tone++) begin
+      longint exact;
+      bit     ready;
+      if (coarse[tone] < latest - 3)
+        continue;
+      restart_probe(waiting, lead, tone, coarse[tone] - 2, ready);
+      if (ready) begin
+        restart_probe(waiting, lead, tone, coarse[tone] - 3, ready);
+        exact = ready ? coarse[tone] - 3 : coarse[tone] - 2;
+      end else begin
+        restart_probe(waiting, lead, tone, coarse[tone] - 1, ready);
+        exact = ready ? coarse[tone] - 1 : coarse[tone];
+      end
+      $display("%0s, first beat at %0d: tone %0d first ready at edge %0d from the release",
+               waiting ? "waiting Gram" : "plain", lead, tone, exact);
+      if (exact > last)
+        last = exact;
+    end
+    $display("%0s, first beat at %0d: R is edge %0d from the release, %0d edges after the last beat",
+             waiting ? "waiting Gram" : "plain", lead, last, last - (lead + (waiting ? 8 : 0) + 8 * LANES - 1));
+  endtask
+
+  // The next update starts at edge R + spacing, with Gram 0 alone or all of
+  // its Grams at full link rate. Every inverse of the update was written
+  // before the read at R, so the update must be done within 32 cycles of
+  // the store edge R + 3, before the next one can be.
+  task automatic restart_spacing(input bit waiting, input int lead, input bit full, input longint last,
+                                 input int spacing);
+    longint      origin;
+    longint      sof_at;
+    longint      deadline;
+    longint      early_edge;
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] updates;
+    logic [31:0] final_status;
+    logic [31:0] final_updates;
+    logic [1:0]  response;
+
+    restart_begin(waiting, lead, origin, count);
+    sof_at = origin + last + spacing;
+    send_at(sof_at);
+    push_update(SET_UPDATE, restart_first + LANES + 1, full ? LANES : 1);
+    while (cycle < sof_at)
+      @(negedge clk);
+    if (model_sof_edge != sof_at)
+      error($sformatf("bench: gram_sof beat at edge %0d, planned for %0d", model_sof_edge, sof_at));
+
+    deadline = origin + last + STORE_DELAY + DONE_CYCLES;
+    while (cycle < deadline + 4)
+      @(negedge clk);
+    axi_read(REG_IRQ_STATUS, status, response);
+    axi_read(REG_UPDATE_COUNT, updates, response);
+    early_edge = ar_edge;
+    wait_grams_sent();
+    if (full && early_edge >= last_beat_edge)
+      error("bench: UPDATE_COUNT read after the last beat of the next update");
+
+    // Both updates once the lanes are idle, when the next one is complete
+    wait_idle();
+    axi_read(REG_UPDATE_COUNT, final_updates, response);
+    axi_read(REG_IRQ_STATUS, final_status, response);
+    $display("%0s, first beat at %0d, next update %0s at R + %0d: irq %0s, IRQ_STATUS %0d and UPDATE_COUNT +%0d, at the end %0d and +%0d",
+             waiting ? "waiting Gram" : "plain", lead, full ? "at full rate" : "of Gram 0", spacing,
+             irq_rise_cycle < 0 ? "low" : $sformatf("at R + %0d", irq_rise_cycle - (origin + last)), status,
+             updates - count, final_status, final_updates - count);
+    if (irq_rise_cycle < 0 || irq_rise_cycle > deadline + 4 || status[1:0] !== 2'b01 || updates != count + 1 ||
+        final_status !== 32'h1 || final_updates != count + (full ? 2 : 1))
+      error($sformatf("update not done with the next gram_sof beat at R + %0d: irq %0s, IRQ_STATUS %0d and UPDATE_COUNT +%0d at R + %0d, %0d and +%0d at the end",
+                      spacing, irq_rise_cycle < 0 ? "low" : (irq_rise_cycle > deadline + 4) ? "late" : "in time",
+                      status, updates - count, early_edge - (origin + last), final_status, final_updates - count));
+    sweep(0, LANES);
+  endtask
+
+  // Spacings from the latest down, so that the controls come first
+  task automatic run_restart();
+    longint last;
+    set_tones(8);
+    axi_write(REG_IRQ_ENABLE, 32'h1);
+    restart_calibrate(1'b0, RESTART_IDLE, last);
+    restart_spacing(1'b0, RESTART_IDLE, 1'b0, last, 12);
+    for (int spacing = 9; spacing >= 1; spacing--)
+      restart_spacing(1'b0, RESTART_IDLE, 1'b0, last, spacing);
+    for (int spacing = 8; spacing >= 1; spacing--)
+      restart_spacing(1'b0, RESTART_IDLE, 1'b1, last, spacing);
+    restart_calibrate(1'b1, RESTART_IDLE, last);
+    for (int spacing = 8; spacing >= 1; spacing--)
+      restart_spacing(1'b1, RESTART_IDLE, 1'b0, last, spacing);
+    restart_calibrate(1'b0, RESTART_LATE, last);
+    for (int spacing = 8; spacing >= 1; spacing--)
+      restart_spacing(1'b0, RESTART_LATE, 1'b0, last, spacing);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // excess: the tone count at the transfer of a beat 0 that waits
+  // --------------------------------------------------------------------------
+
+  // From one phase of the tone frames, an update of 8 Grams and right behind
+  // it either one of 8 Grams and Gram 8, or one of Gram 0 and one of Gram 0
+  // (restart set). Beat 0 of the last Gram waits for lane 0, and the edges of
+  // its transfer and of its leaving the buffer are returned. With write set,
+  // TONES falls from 300 to 0 in between, at a time taken from a pass
+  // without the write. The Gram must still be written, inverted and leave
+  // at the same edge, and a Gram sent once the copy holds 0 is excess.
+  task automatic excess_at_transfer(input bit restart, input int first, input bit write, inout longint transfer,
+                                    inout longint leave);
+    int     started;
+    int     gram   = restart ? 0 : 8;
+    int     id;
+    longint start;
+    longint sent   = -1;
+    longint effect = -1;
+    longint left;
+    bit     ready_at [longint];
+
+    set_tones(300);
+    wait_idle();
+    axi_write(REG_IRQ_STATUS, 32'h3);
+    started = update_edge.size();
+    align_to_frames();
+    start = cycle;
+    push_update(SET_UPDATE, first, 8);
+    if (restart) begin
+      push_update(SET_UPDATE, first + 8, 1);
+      push_update(SET_UPDATE, first + 9, 1);
+    end else begin
+      push_update(SET_UPDATE, first + 8, 8);
+      push_update(SET_UPDATE, first + 16, 1, 1'b0);
+    end
+    fork
+      while (gram_commands.size() > 0 || beats.size() > 0 || gram_valid) begin
+        @(negedge clk);
+        ready_at[cycle + 1] = (gram_ready === 1'b1);
+      end
+      begin
+        while (!(update_edge.size() == started + (restart ? 3 : 2) && model_gram == gram && model_beat > 0))
+          @(negedge clk);
+        sent = first_beat_edge[gram] - start;
+        if (write) begin
+          axi_write(REG_TONES, 32'h0);
+          effect = write_effect - start;
+        end
+      end
+    join
+    left = sent + 2;
+    while (ready_at.exists(start + left + 1) && !ready_at[start + left + 1])
+      left++;
+    $display("%0s %0d: beat 0 at edge %0d, %0s, beat 0 leaves at %0d", restart ? "gram_sof beat of Gram" : "Gram",
+             gram, sent, write ? $sformatf("TONES = 0 at %0d", effect) : "TONES unchanged", left);
+    if (ready_at[start + sent + 2])
+      error($sformatf("bench: beat 0 of Gram %0d did not wait for lane 0", gram));
+
+    // Without the write, the edges of the Gram
+    if (!write) begin
+      transfer = sent;
+      leave    = left;
+      wait_idle();
+      expect_drops();
+      sweep(0, 16);
+      return;
+    end
+
+    if (sent != transfer || effect <= transfer || effect + 2 * TONES_COPY_CYCLES >= leave)
+      error($sformatf("bench: beat 0 at edge %0d and TONES written at %0d, but beat 0 leaves at %0d", sent, effect,
+                      leave));
+    if (left != leave)
+      error($sformatf("beat 0 of Gram %0d left the buffer at edge %0d, in the pass without the TONES write at %0d",
+                      gram, left, leave));
+    wait_idle();
+    expect_drops();
+    axi_expect(REG_IRQ_STATUS, 32'h0, 32'h2);
+    id = post_read(gram, 1'b1);
+    wait_responses();
+    if (!result_ready[id])
+      error($sformatf("tone %0d not ready after its beat 0 was transferred below TONES", gram));
+
+    // Sent once the copy holds 0
+    push_update(SET_UPDATE, first + 20, 1, restart);
+    wait_idle();
+    expect_drops();
+    axi_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+    sweep(0, 16);
+
+    set_tones(16);
+    axi_write(REG_IRQ_STATUS, 32'h3);
+    push_update(SET_UPDATE, first + 30, 16);
+    wait_idle();
+    axi_expect(REG_IRQ_STATUS, 32'h1);
+    sweep(0, 16);
+  endtask
+
+  task automatic run_excess();
+    longint transfer;
+    longint leave;
+    axi_write(REG_IRQ_ENABLE, 32'h3);
+    excess_at_transfer(1'b0, 100, 1'b0, transfer, leave);
+    excess_at_transfer(1'b0, 140, 1'b1, transfer, leave);
+    excess_at_transfer(1'b1, 200, 1'b0, transfer, leave);
+    excess_at_transfer(1'b1, 240, 1'b1, transfer, leave);
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -2950,6 +3476,8 @@ module minv_tb;
     wait (period_ns > 0.0);
     load_set(SET_UPDATE, "update");
     load_set(SET_DEGENERATE, "degenerate");
+    if (test == "headroom")
+      load_set(SET_HEADROOM, "headroom");
     if (errors > 0)
       finish_run();
     power_up();
@@ -2964,6 +3492,10 @@ module minv_tb;
       "reset_min":  run_reset_min();
       "reset_cdc":  run_reset_cdc();
       "write_reset": run_write_reset();
+      "headroom":   run_headroom();
+      "idle":       run_idle();
+      "restart":    run_restart();
+      "excess":     run_excess();
       default:      error($sformatf("unknown +test=%s", test));
     endcase
     wait_responses();
