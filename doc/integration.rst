@@ -21,7 +21,11 @@ Iliamna-MINV Design Plan.
 
 The outlines are fixed settings of the flow. The placements are those of
 the databases of record, which are the top of run top_route_5 and the lane
-of run lane_route_4. The physical data of the block are listed below.
+of run lane_route_4. Those databases, and every timing and layout figure in
+these notes, were made from the RTL before the mends of commits f432a0c and
+aa1b7d9 (Iliamna-MINV Design Plan, section 9). The mends leave the ports,
+outlines and pins unchanged. The physical data of the block are listed
+below.
 
 ====================  ===============================================================
 Item                  Value

@@ -59,9 +59,15 @@ accumulator            sum of products     as products      44 bits
 A Gram mantissa enters the V format by a left shift of 8, which is exact.
 The V format covers every Schur complement, because the diagonal of a Schur
 complement of a positive-definite matrix never exceeds that of the Gram. U
-can exceed its range only when a pivot block is close to singular, and then
-saturates. X saturates only when an entry of the inverse is more than 64
-times the largest pivot inverse (section 3.3).
+exceeds its range when a pivot block is close to singular, or when a row
+with a small diagonal is coupled to a later row by more than 32 times that
+diagonal, and then saturates. X saturates only when an entry of the inverse
+is more than 64 times the largest pivot inverse (section 3.3). Neither
+happens in the accuracy sets of section 7 without a clamped pivot, but both
+can be built from 2047 times the identity. Diagonals of 1 and 2026 at rows
+0 and 2 with entry (0,2) = 45 saturate U(0,2). Diagonals of 12 and 2047 at
+the same rows with entry (0,2) = 156 saturate X(0,0), so that the inverse is
+11% wrong. Neither increments the saturation counter.
 
 2.2 Accumulation and rounding
 -----------------------------
