@@ -103,3 +103,4 @@ top_route_14,2026-12-27,acbf812 (trial in a scratch copy of the build of top_rou
 lane_drt_8,2026-12-27,527fa6f,minv_lane,5_2 detailed route in one session to 6_final and GDS,-167.3 (flow corners; RCX extraction in the swap stage),-109.1,+1.3,0 (global route of lane_grt_12),943 after round 16,40122 (without fill; macros included),239922 without fill and taps (248283 with taps),all 16 rounds in 5 h 16 min with counts equal to lane_drt_7; peak 44.0 GB in round 3; 817 of 943 markers in 25 x 25 um at x 175-200 y 140-165 on register-file nets; GDS 391 MB; fill and final 14 min; 12 threads
 lane_swap_1,2026-12-27,5dd5f58 (first trial) and the fix of eco_swap.tcl,minv_lane,5_2 threshold-voltage swaps on the detailed route of lane_drt_8,-87.1 after the swaps (-167.3 before; flow corners; RCX extraction),-25.3 (-109.1 before),+1.3,not run,943 (unchanged),not read,not read,first trial reached -82.1 ps but also resized 14 cells and swapped pins of 9 (last gasp and pin swaps) and its own check stopped it (FLW-0052); second trial with -skip_last_gasp -skip_pin_swap swapped 1745 cells only; 13.5 min; 8.0 GB; 4 threads; final and views of this session are from before the swaps
 bench_mends_1,2026-12-27,cbff7d0 (mends f432a0c and aa1b7d9),minv_top and minv_lane,bench coverage and mutants on RTL,not run,not run,not run,not run,not run,not read,not read,"new runs headroom / idle / restart / excess fail on the RTL of 0517d32 and pass on the mended RTL; bench 19 of 19 items at both levels (16 runs, 61 s); workload 16144 / 64 cycles; coverage 100 / 99.9% top, 100 / 100% lane; mutants 90 / 95% top (survivors 15 16 26 95), 97 / 95% lane (33 109); X headroom 6 bits, 0 of 3000 tones at the X limit at 12 dB (9 with 3 bits)"
+top_route_15,2026-12-27,cbff7d0,minv_top,3_5 detailed placement (stopped after 36 min),not read,not read,not read,not run,not run,not read,121272 movable after the placement repair,"views of the placed mended lane (3_place): the repair after global placement found 11077 slew and 4626 capacitance violations and inserted 110921 buffers in 10746 nets; 104547 cells inside the lane outlines; the lane clock pin carries 9256.9 fF in the view; the top waits for the routed lane views; 4 threads"
