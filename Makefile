@@ -100,8 +100,9 @@ LANE_GRT_TNS_PERCENT = 5
 
 $(eval $(call content_stamp,route,$(LANE_ROUTE_INPUTS),TNS_END_PERCENT=$(LANE_GRT_TNS_PERCENT)))
 # The route stops before a round that would end past its budget, so that
-# it writes its database within the session that started it.
-LANE_DRT_HOURS = 6.0
+# it writes its database within the session that started it, with time
+# left to record it.
+LANE_DRT_HOURS = 5.0
 
 $(eval $(call content_stamp,detail_route,flow/lane/detail_route.tcl,DETAILED_ROUTE_HOURS=$(LANE_DRT_HOURS)))
 $(eval $(call content_stamp,abstract,flow/lane/abstract.tcl constraints/minv_lane.flow.sdc,))
