@@ -356,9 +356,9 @@ above 100000       5       0         0         2.5e-1       3.6e-1       20.8
 =================  ======  ========  ========  ===========  ===========  ===========
 
 The output rounding alone gives 2.4e-4. Up to a condition number of 1000
-the working precision adds about as much as the output format. Above that the
-error grows with the condition number, but it stays well below the error
-that the quantization of the Gram itself causes.
+the median error is 2.5 to 3.4 times that figure. Above that the error grows
+with the condition number, but it stays well below the error that the
+quantization of the Gram itself causes.
 
 8 Files and commands
 ====================
