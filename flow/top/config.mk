@@ -135,6 +135,13 @@ export PLACE_DENSITY        = 0.35
 # judged at the global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# With the mended lane's views the timing-driven placement's first buffering
+# added 36% to the cell area, after which the placement diverged (wirelength
+# 17 times larger), and its second buffering inserted 120,348 buffers and
+# crashed the tool. Without it the placement converges in 2 minutes (run
+# top_grt_10), and the repair after placement works on the timing.
+export GPL_TIMING_DRIVEN    = 0
+
 export TNS_END_PERCENT      = 100
 
 # ----------------------------------------------------------------------------
