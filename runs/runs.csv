@@ -105,3 +105,4 @@ lane_swap_1,2026-12-27,5dd5f58 (first trial) and the fix of eco_swap.tcl,minv_la
 bench_mends_1,2026-12-27,cbff7d0 (mends f432a0c and aa1b7d9),minv_top and minv_lane,bench coverage and mutants on RTL,not run,not run,not run,not run,not run,not read,not read,"new runs headroom / idle / restart / excess fail on the RTL of 0517d32 and pass on the mended RTL; bench 19 of 19 items at both levels (16 runs, 61 s); workload 16144 / 64 cycles; coverage 100 / 99.9% top, 100 / 100% lane; mutants 90 / 95% top (survivors 15 16 26 95), 97 / 95% lane (33 109); X headroom 6 bits, 0 of 3000 tones at the X limit at 12 dB (9 with 3 bits)"
 top_route_15,2026-12-27,cbff7d0,minv_top,3_5 detailed placement (stopped after 36 min),not read,not read,not read,not run,not run,not read,121272 movable after the placement repair,"views of the placed mended lane (3_place): the repair after global placement found 11077 slew and 4626 capacitance violations and inserted 110921 buffers in 10746 nets; 104547 cells inside the lane outlines; the lane clock pin carries 9256.9 fF in the view; the top waits for the routed lane views; 4 threads"
 top_grt_10,2026-12-27,a909019 with GPL_TIMING_DRIVEN=0 (then committed),minv_top,5_1 global route after the tree,-2707.1 at SS (route estimate; scan_out[29]),-49.8,-265.2 at SS,418 (246 on M6),not run,not read,not read,"views of the mended lane after its tree (4_cts of lane_grt_13); timing-driven global placement diverged (wirelength x17) and its second buffering inserted 120348 buffers and crashed (signal 6); without it placement converged in 1 min 54 s; 3136 placement buffers, 933 hold buffers at the tree; overflow 720 in top_route_13; timing rests on views of an unrouted lane; 4 threads"
+lane_grt_13,2026-12-27,aa1b7d9 (lane sources of the mends),minv_lane,5_1 global route (stopped in its second series of overflow rounds; nothing written),-87.7 placed and repaired; -105.2 after the tree,-0.66 placed,-11.3 placed; 7660 hold buffers at the tree,not converged after 29 rounds (NDR taken off clknet_0_u_store/assembly_clk[3] and a second series begun),not run,35854 synthesized,220641 synthesized,"mended RTL from synthesis on a machine of 15 cores at 2.0 GHz: synthesis 21 min, global placement 27 min, clock tree 23 min, overflow rounds 5-10 min each; stopped 3 h 13 min into the route; worst placed paths g_mac[0] sum_re[41]; 8 threads"
