@@ -85,7 +85,7 @@ budgets_1,2026-12-26,3ae548c,minv_top,lane port budgets (make budgets),-43.8,,-5
 lane_grt_12,2026-12-26,5515309,minv_lane,5_1 global route with repair,-55.7 after hold repair; -54.3 after setup repair (estimate),-24.1 (estimate; 1126 endpoints),repaired to 15 ps margin (456 hold buffers),0 after 30 rounds (41 min),not run,not read,not read,tree of lane_grt_9; setup repair on the worst 5% of endpoints ended in 32 min; 4546 resized (4239 VT); 769 buffers; 1 h 30 min; 7.6 GB; 8 threads
 top_clock_3,2026-12-26,9b49442 with both keep-outs at 0.288 um,minv_top,6_final on the detailed route with the 0.288 um keep-out (no route repair; no GDS),-348.5 (SS); -259.6 (FF),-19.2 (SS); -0.7 (FF),-52.0 (SS); -98.5 (FF),3363 at the global route (1421 with the 0.192/0.2 um keep-out),85 after the detailed route; route repair stopped (FLW-0055),not read,not read,M4 and M6 kept clear of the trunk; trunk 0.100-0.103 fF/um and 0.29 ps/um at SS; lane clock pins 405-410 ps at SS; the 0.192/0.2 um keep-out stopped in its detailed route at 96 markers after 4 rounds; lane views of lane_route_4; 4 threads
 top_place_7,2026-12-26,031986d (branch top-enables2): 85d75ab with the dispatcher loads on the ungated clock,minv_top,3_6 placement with its repair,-140.6 (SS; ideal clocks; STA session),-0.14,+20.9 (SS; ideal clocks),GPL reverted at 0.182,not run,1635 (without fill and taps),11930 placed (7066 synthesized),head; skid and centre registers load through enable multiplexers; scan registers stay near their pins; dispatcher column 3 valid registers 570-600 um from their lanes; lane views of lane_route_4; 4 threads
-top_grt_10,2026-12-26,031986d (branch top-enables2): 85d75ab with the dispatcher loads and the channel units of the tree,minv_top,5_1 global route,-252.5 (SS); -133.2 (FF) (estimate),-17.72 (SS),-71.3 (SS); -104.7 (FF),442,not run,1890 (without fill and taps),14692,registers north and south of the spine get units with one level of leaf buffers; gates take the column of their registers; column 1 spread 130 ps after the tree (109 in top_clock_2; 271 with the old script); hold buffers 12.40%; 4 threads
+top_grt_10,2026-12-26,031986d (branch top-enables2): 85d75ab with the dispatcher loads and the channel units of the tree,minv_top,5_1 global route after the tree; then the flow's 5_2 detailed route (4 rounds),-252.5 (SS); -133.2 (FF) (estimate),-17.72 (SS),-71.3 (SS); -104.7 (FF),442,"35 after 4 rounds (9466 / 550 / 229 / 35); 27 with VDD or VSS, all in the spine",1890 (without fill and taps),14692,"registers north and south of the spine get units with one level of leaf buffers; gates take the column of their registers; column 1 spread 130 ps after the tree (109 in top_clock_2; 271 with the old script); hold buffers 12.40%; 4 threads; detailed route 1 h 1 min, 5.6 GB; route repair not run"
 top_route_8,2026-12-26,031986d (branch top-enables2): 85d75ab as top_grt_10,minv_top,6_final after route repair (no GDS),-156.2 (SS); +58.8 (FF),-26.27 (SS),-21.9 (SS); -94.6 (FF),442 at the global route,0 after 8 rounds; 0 after the route repair,1890 (without fill and taps),14692,worst at g_lane[6] gram_valid from the column 3 valid register 600 um away; head entry multiplexers -128.3 ps; TNS at SS doubled from -12.26 ns; FF hold misses at the skid data inputs; detailed route 51 min and 6.9 GB on 2 threads; hold buffers 12.40%
 top_place_8,2026-12-26,031986d (branch top-enables2): 85d75ab with lane-facing registers held in global placement (not taken),minv_top,3_6 placement with its repair,-291.4 (SS; ideal clocks; STA session),-3.64,+19.1 (SS; ideal clocks),GPL reverted at 0.193 with GPL_KEEP_OVERFLOW 0.3,not run,1689 (without fill and taps),12151 placed,604 lane-facing registers held at their pins; column 3 valid registers beside their lanes; scan port registers drawn 540 um into the spine; with every step keeping buffers the placer stopped on an assertion; holding the scan port registers too diverged (113484 buffers at the resize); holding the 540 non-scan lane-facing registers diverged too; both stopped; 4 threads
 lane_drt_5,2026-12-26,f548bb3,minv_lane,5_2 detailed route (stopped after round 5; no database),-55.7 at the global route (estimate),not read,not read,0 (global route of lane_grt_12),5084 after round 5,not read,not read,21-gcell first round then 14-gcell repair rounds; 72350 / 19810 / 6899 / 5084 after rounds 0 / 3 / 4 / 5; 82.6 / 48.1 / 24.4 / 19.1 min; peak 41.5 GB; 8 threads
@@ -103,6 +103,6 @@ top_route_14,2026-12-27,acbf812 (trial in a scratch copy of the build of top_rou
 lane_drt_8,2026-12-27,527fa6f,minv_lane,5_2 detailed route in one session to 6_final and GDS,-167.3 (flow corners; RCX extraction in the swap stage),-109.1,+1.3,0 (global route of lane_grt_12),943 after round 16,40122 (without fill; macros included),239922 without fill and taps (248283 with taps),all 16 rounds in 5 h 16 min with counts equal to lane_drt_7; peak 44.0 GB in round 3; 817 of 943 markers in 25 x 25 um at x 175-200 y 140-165 on register-file nets; GDS 391 MB; fill and final 14 min; 12 threads
 lane_swap_1,2026-12-27,5dd5f58 (first trial) and the fix of eco_swap.tcl,minv_lane,5_2 threshold-voltage swaps on the detailed route of lane_drt_8,-87.1 after the swaps (-167.3 before; flow corners; RCX extraction),-25.3 (-109.1 before),+1.3,not run,943 (unchanged),not read,not read,first trial reached -82.1 ps but also resized 14 cells and swapped pins of 9 (last gasp and pin swaps) and its own check stopped it (FLW-0052); second trial with -skip_last_gasp -skip_pin_swap swapped 1745 cells only; 13.5 min; 8.0 GB; 4 threads; final and views of this session are from before the swaps
 bench_mends_1,2026-12-27,cbff7d0 (mends f432a0c and aa1b7d9),minv_top and minv_lane,bench coverage and mutants on RTL,not run,not run,not run,not run,not run,not read,not read,"new runs headroom / idle / restart / excess fail on the RTL of 0517d32 and pass on the mended RTL; bench 19 of 19 items at both levels (16 runs, 61 s); workload 16144 / 64 cycles; coverage 100 / 99.9% top, 100 / 100% lane; mutants 90 / 95% top (survivors 15 16 26 95), 97 / 95% lane (33 109); X headroom 6 bits, 0 of 3000 tones at the X limit at 12 dB (9 with 3 bits)"
-top_route_15,2026-12-27,cbff7d0,minv_top,3_5 detailed placement (stopped after 36 min),not read,not read,not read,not run,not run,not read,121272 movable after the placement repair,"views of the placed mended lane (3_place): the repair after global placement found 11077 slew and 4626 capacitance violations and inserted 110921 buffers in 10746 nets; 104547 cells inside the lane outlines; the lane clock pin carries 9256.9 fF in the view; the top waits for the routed lane views; 4 threads"
-top_grt_10,2026-12-27,a909019 with GPL_TIMING_DRIVEN=0 (then committed),minv_top,5_1 global route after the tree,-2707.1 at SS (route estimate; scan_out[29]),-49.8,-265.2 at SS,418 (246 on M6),not run,not read,not read,"views of the mended lane after its tree (4_cts of lane_grt_13); timing-driven global placement diverged (wirelength x17) and its second buffering inserted 120348 buffers and crashed (signal 6); without it placement converged in 1 min 54 s; 3136 placement buffers, 933 hold buffers at the tree; overflow 720 in top_route_13; timing rests on views of an unrouted lane; 4 threads"
+top_route_15,2026-12-27,cbff7d0,minv_top,3_5 detailed placement (stopped after 36 min),not read,not read,not read,not run,not run,not read,121272 movable after the placement repair,views of the placed mended lane (3_place): the repair after global placement found 11077 slew and 4626 capacitance violations and inserted 110921 buffers in 10746 nets; 104547 cells inside the lane outlines; the lane clock pin carries 9256.9 fF in the view; the top waits for the routed lane views; 4 threads
+top_grt_10,2026-12-27,a909019 with GPL_TIMING_DRIVEN=0 (then committed),minv_top,5_1 global route after the tree; then the flow's 5_2 detailed route (4 rounds),-2707.1 at SS (route estimate; scan_out[29]),-49.8,-265.2 at SS,418 (246 on M6),"35 after 4 rounds (9466 / 550 / 229 / 35); 27 with VDD or VSS, all in the spine",not read,not read,"views of the mended lane after its tree (4_cts of lane_grt_13); timing-driven global placement diverged (wirelength x17) and its second buffering inserted 120348 buffers and crashed (signal 6); without it placement converged in 1 min 54 s; 3136 placement buffers, 933 hold buffers at the tree; overflow 720 in top_route_13; timing rests on views of an unrouted lane; 4 threads; detailed route 1 h 1 min, 5.6 GB; route repair not run"
 lane_grt_13,2026-12-27,aa1b7d9 (lane sources of the mends),minv_lane,5_1 global route (stopped in its second series of overflow rounds; nothing written),-87.7 placed and repaired; -105.2 after the tree,-0.66 placed,-11.3 placed; 7660 hold buffers at the tree,not converged after 29 rounds (NDR taken off clknet_0_u_store/assembly_clk[3] and a second series begun),not run,35854 synthesized,220641 synthesized,"mended RTL from synthesis on a machine of 15 cores at 2.0 GHz: synthesis 21 min, global placement 27 min, clock tree 23 min, overflow rounds 5-10 min each; stopped 3 h 13 min into the route; worst placed paths g_mac[0] sum_re[41]; 8 threads"

@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   top_grt_10.rst -- mended top to global route with early lane views
+   top_grt_10.rst -- mended top to detailed route with early lane views
    ===========================================================================
 
 ==========================================================
-Run top_grt_10: mended top to global route, early views
+Run top_grt_10: mended top, early views, to detailed route
 ==========================================================
 
 After run top_route_15, the top was taken from synthesis to its global
@@ -59,9 +59,17 @@ lane's scan output, which the top_route_13 views never put near the worst.
 The timing figures therefore rest on the views of a lane that is not
 routed, and are estimates that no decision was based on.
 
-3 Not run
-=========
+3 Detailed route
+================
 
-The detailed route was not run, since the lane's global route of the same
-session still ran beside it and both would not have finished. The path to
-``scan_out[29]`` was not analysed further.
+Once the lane's global route had been stopped, the top's detailed route of
+the flow (four rounds) was run on this global route by the flow's own
+target, outside the project's make, since the settings change had made the
+make redo the top from synthesis. It took 1 h 1 min at a peak of 5.6 GB,
+with 9,466, 550, 229 and 35 violations after its rounds. All 35 markers
+lie in the spine (y = 210 to 221 um), 27 of them with VDD or VSS, mostly on
+M4 at the grid's via stacks, at x = 0.5, 300 to 320, 487 to 505, 579 to
+605, 670 and 734 um. That is the kind of marker that the route repair's
+removal of via stacks cleared in run top_route_14. The route repair was not
+run, for want of time in the session, and the path to ``scan_out[29]`` was
+not analysed further.
