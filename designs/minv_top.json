@@ -54,20 +54,15 @@
     "plusargs": [
       "+test=workload",
       "+test=weights",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=registers",
-      "+test=degenerate",
+      "+test=stalls +seed=1,2",
+      "+test=registers,degenerate,headroom",
       "+test=sof",
       "+test=resets",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=1,2",
       "+test=reset_cdc",
       "+test=write_reset",
-      "+test=headroom",
-      "+test=idle",
-      "+test=restart",
-      "+test=excess"
+      "+test=idle,excess",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -150,8 +150,13 @@ module minv_tb;
   longint cycle     = 0;
   int     errors    = 0;
   bit     checking  = 1'b0;
+  bit     recount   = 1'b0;
 
-  always @(posedge clk) cycle <= cycle + 1;
+  // A test that follows another in the same run counts its edges from 1 again
+  always @(posedge clk) begin
+    cycle   <= recount ? 1 : cycle + 1;
+    recount  = 1'b0;
+  end
 
   task automatic finish_run();
     if (errors == 0)
@@ -338,14 +343,6 @@ module minv_tb;
   longint       axi_fall_edge      = -1000;
   longint       axi_release_edge   = -1000;
   longint       kill_edge          = -1000;
-
-  initial begin
-    foreach (observed[i]) observed[i] = -1;
-    foreach (accepted_edge[i]) accepted_edge[i] = -1;
-    foreach (first_beat_edge[i]) first_beat_edge[i] = -1;
-    foreach (lane_clamps[i]) lane_clamps[i] = 0;
-    update_edge.push_back(0);
-  end
 
   // The update that a request transferred at the given edge belongs to. A
   // request at the edge of a gram_sof beat already belongs to the new one.
@@ -839,14 +836,6 @@ module minv_tb;
   longint   ready_before [TONE_SLOTS];
   logic [767:0] response_word  = '0;
   bit           response_ready = 1'b0;
-
-  initial begin
-    foreach (lane_reads[i]) lane_reads[i] = 0;
-    foreach (lane_reads_busy[i]) lane_reads_busy[i] = 0;
-    foreach (lane_reads_quiet[i]) lane_reads_quiet[i] = 0;
-    foreach (ready_first[i]) ready_first[i] = -1;
-    foreach (ready_before[i]) ready_before[i] = -1;
-  end
 
   function automatic void clear_ready_marks();
     foreach (ready_first[i]) ready_first[i] = -1;
@@ -3464,42 +3453,250 @@ module minv_tb;
   // Run selection
   // ==========================================================================
 
+  // A run holds one test or several, each from its own power-up. Every
+  // variable of the bench is put back to its value at time 0 here, so that a
+  // test behaves as it would in a run of its own. State added to the bench
+  // must be added here as well.
+  longint timeout_limit = 120000;
+
+  function automatic void restore_bench_state();
+    rst_n          = 1'b1;
+    axi_rst_n      = 1'b1;
+    gram_valid     = 1'b0;
+    gram_data      = '0;
+    gram_sof       = 1'b0;
+    wreq_valid     = 1'b0;
+    wreq_tone      = '0;
+    s_axi_awvalid  = 1'b0;
+    s_axi_awaddr   = '0;
+    s_axi_wvalid   = 1'b0;
+    s_axi_wdata    = '0;
+    s_axi_wstrb    = '0;
+    s_axi_bready   = 1'b0;
+    s_axi_arvalid  = 1'b0;
+    s_axi_araddr   = '0;
+    s_axi_rready   = 1'b0;
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+    scan_in        = '0;
+
+    checking       = 1'b0;
+    timeout_cycles = timeout_limit;
+
+    // Reference state
+    foreach (history[i]) history[i].delete();
+    foreach (observed[i]) observed[i] = -1;
+    update_edge.delete();
+    update_edge.push_back(0);
+    core_reset_edge.delete();
+    model_update       = 0;
+    model_gram         = 0;
+    model_beat         = 0;
+    model_tag          = -1;
+    model_consistent   = 1'b0;
+    model_dropping     = 1'b0;
+    model_word         = '0;
+    model_sof_edge     = 0;
+    model_written      = 0;
+    last_beat_edge     = 0;
+    foreach (accepted_edge[i]) accepted_edge[i] = -1;
+    foreach (first_beat_edge[i]) first_beat_edge[i] = -1;
+    link_after_first   = 1'b0;
+    link_full_edge.delete();
+    tones_register     = TONES_RESET;
+    tones_core         = TONES_RESET;
+    tones_core_old     = TONES_RESET;
+    tones_write_edge   = -1000;
+    tones_unknown      = 1'b0;
+    tones_probe        = 1'b0;
+    drop_partial       = 0;
+    drop_excess        = 0;
+    irq_enable         = 0;
+    foreach (lane_clamps[i]) lane_clamps[i] = 0;
+    core_fall_edge     = -1000;
+    core_release_edge  = -1000;
+    axi_fall_edge      = -1000;
+    axi_release_edge   = -1000;
+    kill_edge          = -1000;
+
+    // Port monitors
+    gram_ready_seen    = 1'b0;
+    wreq_ready_seen    = 1'b0;
+    foreach (axi_ready_seen[i]) axi_ready_seen[i] = 1'b0;
+    last_request_edge  = -1000;
+    irq_previous       = 1'b0;
+    irq_rise_cycle     = -1;
+    b_allowed          = 1'b0;
+    r_allowed          = 1'b0;
+    phase_watch        = 1'b0;
+    phase_seen         = 1'b0;
+    phase_previous     = 1'b0;
+    gram_ready_high    = 1'b0;
+    gram_ready_fall    = -1;
+
+    // Gram link
+    beats.delete();
+    gram_commands.delete();
+    gram_tag           = -1;
+    gram_stall_cycles  = 0;
+    count_gram_stalls  = 1'b0;
+    gram_taken         = 1'b0;
+    link_direct        = 1'b0;
+
+    // Weight reads
+    pending.delete();
+    request_count      = 0;
+    foreach (lane_reads[i]) lane_reads[i] = 0;
+    foreach (lane_reads_busy[i]) lane_reads_busy[i] = 0;
+    foreach (lane_reads_quiet[i]) lane_reads_quiet[i] = 0;
+    result_ready.delete();
+    result_version.delete();
+    result_word.delete();
+    clear_ready_marks();
+    response_word      = '0;
+    response_ready     = 1'b0;
+    request_commands.delete();
+    requests_sent      = 0;
+
+    // AXI4-Lite master
+    aw_edge            = 0;
+    w_edge             = 0;
+    ar_edge            = 0;
+    write_commands.delete();
+    axi_read_commands.delete();
+    writes_done        = 0;
+    reads_done         = 0;
+    reads_posted       = 0;
+    writes_posted      = 0;
+    write_effect       = 0;
+    read_data          = '0;
+    read_response      = '0;
+
+    // Traffic of the tests
+    reader_stop           = 1'b0;
+    reader_running        = 1'b0;
+    ahead_reads           = 0;
+    axi_traffic_stop      = 1'b0;
+    axi_traffic_running   = 1'b0;
+    status_reader_stop    = 1'b0;
+    status_reader_running = 1'b0;
+    restart_first         = 0;
+  endfunction
+
+  // A new test starts at a falling edge with aclk_phase low, which is the
+  // state of the divider at time 0, once every port is quiet. Its cycle
+  // count starts at the next rising edge.
+  task automatic start_over();
+    wait_grams_sent();
+    wait_responses();
+    while (write_commands.size() > 0 || axi_read_commands.size() > 0 || request_commands.size() > 0)
+      @(negedge clk);
+    do @(negedge clk); while (aclk_phase !== 1'b0);
+    recount = 1'b1;
+    restore_bench_state();
+  endtask
+
+  function automatic void split_list(input string text, output string items [$]);
+    int start = 0;
+    items.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start)
+          items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload", "weights", "stalls", "registers", "degenerate", "sof", "resets", "reset_min", "reset_cdc",
+      "write_reset", "headroom", "idle", "restart", "excess":
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":    run_workload();
+      "weights":     run_weights();
+      "stalls":      run_stalls();
+      "registers":   run_registers();
+      "degenerate":  run_degenerate();
+      "sof":         run_sof();
+      "resets":      run_resets();
+      "reset_min":   run_reset_min();
+      "reset_cdc":   run_reset_cdc();
+      "write_reset": run_write_reset();
+      "headroom":    run_headroom();
+      "idle":        run_idle();
+      "restart":     run_restart();
+      "excess":      run_excess();
+    endcase
+  endtask
+
+  // +test= and +seed= take comma-separated lists, and every test runs once
+  // with each seed, in the order given
   initial begin
-    string test;
-    int    seed;
-    test = "";
-    seed = 1;
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("timeout=%d", timeout_cycles));
-    void'($urandom(seed));
+    string test_text;
+    string seed_text;
+    string names [$];
+    string seed_items [$];
+    int    seeds [$];
+    bit    headroom;
+    bit    first;
+    int    errors_before;
+
+    test_text = "";
+    seed_text = "1";
+    headroom  = 1'b0;
+    first     = 1'b1;
+    void'($value$plusargs("test=%s", test_text));
+    void'($value$plusargs("seed=%s", seed_text));
+    void'($value$plusargs("timeout=%d", timeout_limit));
+    split_list(test_text, names);
+    split_list(seed_text, seed_items);
+    foreach (seed_items[i])
+      seeds.push_back(seed_items[i].atoi());
     wait (period_ns > 0.0);
+    if (names.size() == 0)
+      error($sformatf("unknown +test=%s", test_text));
+    foreach (names[i]) begin
+      if (!known_test(names[i]))
+        error($sformatf("unknown +test=%s", names[i]));
+      if (names[i] == "headroom")
+        headroom = 1'b1;
+    end
+    if (seeds.size() == 0)
+      error($sformatf("no seed in +seed=%s", seed_text));
     load_set(SET_UPDATE, "update");
     load_set(SET_DEGENERATE, "degenerate");
-    if (test == "headroom")
+    if (headroom)
       load_set(SET_HEADROOM, "headroom");
     if (errors > 0)
       finish_run();
-    power_up();
-    case (test)
-      "workload":   run_workload();
-      "weights":    run_weights();
-      "stalls":     run_stalls();
-      "registers":  run_registers();
-      "degenerate": run_degenerate();
-      "sof":        run_sof();
-      "resets":     run_resets();
-      "reset_min":  run_reset_min();
-      "reset_cdc":  run_reset_cdc();
-      "write_reset": run_write_reset();
-      "headroom":   run_headroom();
-      "idle":       run_idle();
-      "restart":    run_restart();
-      "excess":     run_excess();
-      default:      error($sformatf("unknown +test=%s", test));
-    endcase
-    wait_responses();
-    repeat (8) @(negedge clk);
+
+    foreach (names[i]) begin
+      foreach (seeds[j]) begin
+        errors_before = errors;
+        if (first)
+          restore_bench_state();
+        else
+          start_over();
+        first = 1'b0;
+        $display("test %0s, seed %0d", names[i], seeds[j]);
+        void'($urandom(seeds[j]));
+        power_up();
+        run_test(names[i]);
+        wait_responses();
+        repeat (8) @(negedge clk);
+        if (errors == errors_before)
+          $display("test %0s, seed %0d: passed", names[i], seeds[j]);
+        else
+          $display("test %0s, seed %0d: failed with %0d errors", names[i], seeds[j], errors - errors_before);
+      end
+    end
     finish_run();
   end
 
