@@ -1710,6 +1710,20 @@ module minv_tb;
     expect_clamps();
   endtask
 
+  // A TONES write and its read-back against the value that the limit stores
+  task automatic expect_tones_limit(input logic [31:0] data, input logic [3:0] strobe, input int stored);
+    logic [31:0] value;
+    logic [1:0]  response;
+    axi_write(REG_TONES, data, strobe);
+    if (tones_register != stored)
+      error($sformatf("bench: TONES model %0d after a write of 0x%08h (strobes %b), expected %0d", tones_register,
+                      data, strobe, stored));
+    axi_read(REG_TONES, value, response);
+    if (value !== stored || response !== RESP_OKAY)
+      error($sformatf("TONES 0x%08h response %0d after a write of 0x%08h with strobes %b, limit stores %0d", value,
+                      response, data, strobe, stored));
+  endtask
+
   // Two writes with their data ahead of their addresses: the second data beat
   // must wait until the first write has taken effect.
   task automatic axi_writes_data_first(input logic [11:0] first_address, input logic [31:0] first_data,
@@ -1808,6 +1822,7 @@ module minv_tb;
     axi_expect(REG_TONES, TONES_MAX);
     axi_write(REG_TONES, 32'd2048);
     axi_expect(REG_TONES, TONES_MAX);
+    expect_tones_limit(32'h0000_1000, 4'hF, 0);
     axi_write(REG_TONES, 32'h0000_07C8);
     axi_write(REG_TONES, 32'hFFFF_FF55, 4'b0001);
     axi_expect(REG_TONES, 32'h0000_0755);
@@ -1817,6 +1832,12 @@ module minv_tb;
     axi_expect(REG_TONES, 32'h0000_0355);
     axi_write(REG_TONES, 32'h0000_0001, 4'b0000);
     axi_expect(REG_TONES, 32'h0000_0355);
+
+    // The limit acts on bits 11:0 after the strobes. The first write is in
+    // range on its own but not once merged, and the second sets bit 12 alone.
+    expect_tones_limit(32'h0000_0800, 4'b0010, TONES_MAX);
+    expect_tones_limit(32'hFFFF_10FF, 4'b0010, 0);
+
     axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     axi_expect(REG_IRQ_ENABLE, 32'h3);
     axi_write(REG_IRQ_ENABLE, 32'h0, 4'b1110);
@@ -1917,8 +1938,9 @@ module minv_tb;
     axi_write(REG_IRQ_STATUS, 32'h3);
     expect_irq(1'b0);
 
-    // TONES 0: every Gram is dropped, and the update is done at its start
-    set_tones(0);
+    // TONES 0, stored by a write of 0x1000: every Gram is dropped, and the
+    // update is done at its start
+    set_tones(32'h0000_1000);
     push_update(SET_DEGENERATE, 0, 3);
     wait_idle();
     expect_drops();
@@ -2424,8 +2446,10 @@ module minv_tb;
 
 
   task automatic run_resets();
-    int tones = 128;
-    int id;
+    int          tones = 128;
+    int          id;
+    logic [31:0] status;
+    logic [1:0]  response;
 
     set_tones(tones);
     axi_write(REG_IRQ_ENABLE, 32'h3);
@@ -2433,12 +2457,27 @@ module minv_tb;
     // rst_n alone
     push_update(SET_UPDATE, 0, tones);
     start_reader(tones, 20);
-    repeat (500) @(negedge clk);
+    fork
+      repeat (500) @(negedge clk);
+      begin
+        repeat (450) @(negedge clk);
+        axi_read(REG_STATUS, status, response);
+        if (status[1:0] !== 2'b10 || response !== RESP_OKAY)
+          error($sformatf("STATUS 0x%08h during an update, expected [1] = 1 and [0] = 0", status));
+      end
+    join
     stop_reader();
     drive_resets(1'b0, 1'b1);
     flush_grams();
     repeat (STATUS_CYCLES + 2) @(negedge clk);
-    axi_expect(REG_STATUS, 32'h1, 32'h1);
+
+    // The cut update must be cleared once the core reset has crossed
+    axi_read(REG_STATUS, status, response);
+    if (ar_edge < core_fall_edge + SYNC_EDGES + STATUS_CYCLES || !core_low_at(ar_edge))
+      error($sformatf("bench: STATUS read at edge %0d, rst_n fell at %0d", ar_edge, core_fall_edge));
+    if (status[1:0] !== 2'b01 || response !== RESP_OKAY)
+      error($sformatf("STATUS 0x%08h response %0d at edge %0d of rst_n in an update, expected [1] = 0 and [0] = 1",
+                      status, response, ar_edge - core_fall_edge + 1));
     axi_expect(REG_TONES, tones);
     axi_expect(REG_IRQ_ENABLE, 32'h3);
     push_update(SET_UPDATE, 200, tones);
