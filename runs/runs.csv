@@ -106,3 +106,4 @@ bench_mends_1,2026-12-27,cbff7d0 (mends f432a0c and aa1b7d9),minv_top and minv_l
 top_route_15,2026-12-27,cbff7d0,minv_top,3_5 detailed placement (stopped after 36 min),not read,not read,not read,not run,not run,not read,121272 movable after the placement repair,views of the placed mended lane (3_place): the repair after global placement found 11077 slew and 4626 capacitance violations and inserted 110921 buffers in 10746 nets; 104547 cells inside the lane outlines; the lane clock pin carries 9256.9 fF in the view; the top waits for the routed lane views; 4 threads
 top_grt_10,2026-12-27,a909019 with GPL_TIMING_DRIVEN=0 (then committed),minv_top,5_1 global route after the tree; then the flow's 5_2 detailed route (4 rounds),-2707.1 at SS (route estimate; scan_out[29]),-49.8,-265.2 at SS,418 (246 on M6),"35 after 4 rounds (9466 / 550 / 229 / 35); 27 with VDD or VSS, all in the spine",not read,not read,"views of the mended lane after its tree (4_cts of lane_grt_13); timing-driven global placement diverged (wirelength x17) and its second buffering inserted 120348 buffers and crashed (signal 6); without it placement converged in 1 min 54 s; 3136 placement buffers, 933 hold buffers at the tree; overflow 720 in top_route_13; timing rests on views of an unrouted lane; 4 threads; detailed route 1 h 1 min, 5.6 GB; route repair not run"
 lane_grt_13,2026-12-27,aa1b7d9 (lane sources of the mends),minv_lane,5_1 global route (stopped in its second series of overflow rounds; nothing written),-87.7 placed and repaired; -105.2 after the tree,-0.66 placed,-11.3 placed; 7660 hold buffers at the tree,not converged after 29 rounds (NDR taken off clknet_0_u_store/assembly_clk[3] and a second series begun),not run,35854 synthesized,220641 synthesized,"mended RTL from synthesis on a machine of 15 cores at 2.0 GHz: synthesis 21 min, global placement 27 min, clock tree 23 min, overflow rounds 5-10 min each; stopped 3 h 13 min into the route; worst placed paths g_mac[0] sum_re[41]; 8 threads"
+bench_runs_1,2026-12-28,01a7deb,minv_top and minv_lane,design bench coverage and mutants on RTL,not run,not run,not run,not run,not run,not read,not read,"CI of 723ad37 failed the design check (16 bench runs, at most 12); tests share runs by +test and +seed lists, 11 runs; design 14 of 14 and bench 14 of 14 at both levels; TONES 0x1000 and STATUS[1] under rst_n checked; mutants top 90/95% lane 97/95% unchanged; bench 48 to 62 s"
