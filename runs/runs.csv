@@ -107,3 +107,4 @@ top_route_15,2026-12-27,cbff7d0,minv_top,3_5 detailed placement (stopped after 3
 top_grt_10,2026-12-27,a909019 with GPL_TIMING_DRIVEN=0 (then committed),minv_top,5_1 global route after the tree; then the flow's 5_2 detailed route (4 rounds),-2707.1 at SS (route estimate; scan_out[29]),-49.8,-265.2 at SS,418 (246 on M6),"35 after 4 rounds (9466 / 550 / 229 / 35); 27 with VDD or VSS, all in the spine",not read,not read,"views of the mended lane after its tree (4_cts of lane_grt_13); timing-driven global placement diverged (wirelength x17) and its second buffering inserted 120348 buffers and crashed (signal 6); without it placement converged in 1 min 54 s; 3136 placement buffers, 933 hold buffers at the tree; overflow 720 in top_route_13; timing rests on views of an unrouted lane; 4 threads; detailed route 1 h 1 min, 5.6 GB; route repair not run"
 lane_grt_13,2026-12-27,aa1b7d9 (lane sources of the mends),minv_lane,5_1 global route (stopped in its second series of overflow rounds; nothing written),-87.7 placed and repaired; -105.2 after the tree,-0.66 placed,-11.3 placed; 7660 hold buffers at the tree,not converged after 29 rounds (NDR taken off clknet_0_u_store/assembly_clk[3] and a second series begun),not run,35854 synthesized,220641 synthesized,"mended RTL from synthesis on a machine of 15 cores at 2.0 GHz: synthesis 21 min, global placement 27 min, clock tree 23 min, overflow rounds 5-10 min each; stopped 3 h 13 min into the route; worst placed paths g_mac[0] sum_re[41]; 8 threads"
 bench_runs_1,2026-12-28,01a7deb,minv_top and minv_lane,design bench coverage and mutants on RTL,not run,not run,not run,not run,not run,not read,not read,"CI of 723ad37 failed the design check (16 bench runs, at most 12); tests share runs by +test and +seed lists, 11 runs; design 14 of 14 and bench 14 of 14 at both levels; TONES 0x1000 and STATUS[1] under rst_n checked; mutants top 90/95% lane 97/95% unchanged; bench 48 to 62 s"
+lane_grt_14,2026-12-28,1643d7c with M6 adjustment 0.05 (then committed),minv_lane,5_1 global route (converged to 9; stage stopped by GRT-0116 in the route after its slew repair; nothing written),not read,not read,not read,"9 after 30 rounds (M6 5, M2 2, M4 2); 2080 / 151 / 26 gcells after 5 / 10 / 20 rounds against 5084 / 926 / 741 in lane_grt_13",not run,+0.8% in the slew repair,"1117 buffers inserted in 698 nets by the slew repair","tree database of lane_grt_13; overflow of lane_grt_13 over the western SRAMs and the register file, from the store data path placed beside the SRAM row; route 2 h 8 min plus 14 min pin access, slew repair 1 h 49 min; the stock script routes repaired nets without -allow_congestion, now added by the route hook; 8 threads"
