@@ -321,8 +321,10 @@ applies to bits 11:0 after the strobes, so a write of 0x1000 stores 0. A value
 above 2048 stores 2048, and a value of 0 drops every Gram. A bit of
 ``IRQ_STATUS`` is cleared by writing 1 to it, and ``CLEAR`` reads 0.
 
-``STATUS[1]`` is set by the first beat of an update and cleared when the
-update is done. ``STATUS[2]`` is set within 64 ``clk`` cycles of the last
+``STATUS[0]`` reads the core reset without the status crossing, so it is 1
+from the edge at which the core enters reset (section 7.2) until the edge at
+which it leaves it. ``STATUS[1]`` is set by the first beat of an update and
+cleared when the update is done. ``STATUS[2]`` is set within 64 ``clk`` cycles of the last
 inverse write. ``UPDATE_COUNT``, ``IRQ_STATUS`` and ``DROP_COUNT`` are
 AXI4-Lite registers and follow the AXI4-Lite reset. Events from the core that
 arrive while ``axi_rst_n`` is asserted are lost. The saturation counters are
