@@ -108,6 +108,15 @@ database with the router's own steps stubbed out, showed the option set on
 each ``-end_incremental`` call and left alone on the others. The frozen
 lane's route had no overflow left, so it never met this limit.
 
+The hook also writes the first route's segments and database
+(``5_1_grt_route.segments`` and ``5_1_grt_route.odb``) before the repair
+starts, so that a failure after it no longer costs the route. A trial with
+the same calls on a small placed design wrote both, and a new session
+restored the routes from them with ``read_db`` and
+``read_global_route_segments`` and ran an incremental route on them. With
+an unwritable folder the hook reported the missing checkpoint and the stage
+went on. Neither has run on the lane yet.
+
 The repair went through the nets at 1,000 to 3,000 a minute while the
 memory was free and fell to 1,000 nets in 18 minutes while the mutant
 analysis of CI held most of it.

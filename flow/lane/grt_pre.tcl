@@ -26,12 +26,16 @@ set_global_routing_layer_adjustment M5 0.15
 # tracks a gcell with 0.15 held back (run lane_grt_14).
 set_global_routing_layer_adjustment M6 0.05
 
-# Routes after repair
+# Routes after repair and the route's checkpoint
 # The stage routes the nets that each repair changes without
 # -allow_congestion, and that call fails on any overflow left anywhere in
 # the lane. The overflow that the first route leaves to the detailed router
 # then ended the stage after its repair, with nothing written (run
-# lane_grt_14), so the incremental routes take the option too.
+# lane_grt_14), so the incremental routes take the option too. The first
+# route also writes its segments and database before the repair starts, so
+# that a later failure does not cost the route's hours. read_db and
+# read_global_route_segments restore it. A checkpoint that cannot be written
+# is reported and does not stop the stage.
 if {[info commands ::stock_global_route] eq ""} {
   rename ::global_route ::stock_global_route
   proc ::global_route {args} {
@@ -39,5 +43,13 @@ if {[info commands ::stock_global_route] eq ""} {
       lappend args -allow_congestion
     }
     ::stock_global_route {*}$args
+    if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+      set checkpoint $::env(RESULTS_DIR)/5_1_grt_route
+      if {[catch {write_global_route_segments $checkpoint.segments; write_db $checkpoint.odb} message]} {
+        utl::warn FLW 7241 "grt_pre: no route checkpoint: $message"
+      } else {
+        utl::info FLW 7242 "grt_pre: route checkpoint $checkpoint.odb"
+      }
+    }
   }
 }
