@@ -113,6 +113,15 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts.sha
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route.sha
 	$(LANE_ORFS) do-5_1_grt TNS_END_PERCENT=$(LANE_GRT_TNS_PERCENT)
 
+# The route hook writes a checkpoint after the first route. When the stage
+# fails later, this target runs the rest of it from the checkpoint, which
+# must be newer than the tree database and the route settings.
+lane-grt-resume: $(LANE_STAMPS)/route.sha
+	test $(LANE_RESULTS)/5_1_grt_route.segments -nt $(LANE_RESULTS)/4_cts.odb
+	test $(LANE_RESULTS)/5_1_grt_route.odb -nt $(LANE_STAMPS)/route.sha
+	$(LANE_ORFS) run RUN_SCRIPT=flow/lane/route_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_resume \
+	  TNS_END_PERCENT=$(LANE_GRT_TNS_PERCENT)
+
 # The lane's own detailed route script bounds the router's memory. The
 # router keeps its markers in memory only, so the whole route runs in one
 # session. OpenROAD reads its script as it runs, so the route runs a copy:
@@ -176,7 +185,7 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 	$(LANE_ORFS) do-gds
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-ci lane-paths lane-picture lane-cts lane-grt lane-drt lane-route-repair lane-swap lane-eco lane-eco-route lane-route lane-final lane-gds
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-ci lane-paths lane-picture lane-cts lane-grt lane-grt-resume lane-drt lane-route-repair lane-swap lane-eco lane-eco-route lane-route lane-final lane-gds
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb

@@ -115,7 +115,10 @@ the same calls on a small placed design wrote both, and a new session
 restored the routes from them with ``read_db`` and
 ``read_global_route_segments`` and ran an incremental route on them. With
 an unwritable folder the hook reported the missing checkpoint and the stage
-went on. Neither has run on the lane yet.
+went on. ``make lane-grt-resume`` runs the rest of the stage from the
+checkpoint (``flow/lane/route_resume.tcl``). On the small design it wrote a
+global route database whose setup slack after repair equalled that of the
+stock stage (-267.478 ps). Neither has run on the lane yet.
 
 The repair went through the nets at 1,000 to 3,000 a minute while the
 memory was free and fell to 1,000 nets in 18 minutes while the mutant
