@@ -240,17 +240,33 @@ utl::info FLW 54 "Detailed route markers before the repair: $markers_before, on 
 
 # Lane edges
 # Where the 4 um die margin overflows, the global route runs a net along a
-# lane's edge in the gcell row just inside it. Such a guide is moved to the
-# row outside the edge, and the guides that met it are stretched to the new
-# row. Only guides within 2 um of the edge are moved, so a true crossing is
-# still lifted or refused below.
-set edge_band [expr {2 * $dbu}]
+# lane's edge in the strip that the lane's view leaves free of obstructions
+# (2.137 um on the SRAM edge). Such a guide is moved to the gcell row outside
+# the edge, and the guides that met it are stretched to the new row. Only
+# guides that end within one gcell of the obstruction are moved, so a true
+# crossing is still lifted or refused below.
 set lane_edges {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "minv_lane"} {
-    set box [$inst getBBox]
-    lappend lane_edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set master [$inst getMaster]
+  if {[$master getName] ne "minv_lane"} {
+    continue
   }
+  set height [$master getHeight]
+  set low_strip  $height
+  set high_strip $height
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set low_strip  [expr {min($low_strip, [$obstruction yMin])}]
+    set high_strip [expr {min($high_strip, $height - [$obstruction yMax])}]
+  }
+  if {[$inst getOrient] eq "MX"} {
+    lassign [list $high_strip $low_strip] low_strip high_strip
+  }
+  set box [$inst getBBox]
+  lappend lane_edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $low_strip $high_strip]
 }
 
 # Gcell row outside a lane edge
@@ -258,18 +274,18 @@ proc edge_row {box} {
   lassign $box left bottom right top
   set gcell [expr {$top - $bottom}]
   foreach lane $::lane_edges {
-    lassign $lane lane_left lane_bottom lane_right lane_top
+    lassign $lane lane_left lane_bottom lane_right lane_top low_strip high_strip
     if {$right <= $lane_left || $left >= $lane_right || $top <= $lane_bottom || $bottom >= $lane_top} {
       continue
     }
-    if {$bottom >= $lane_bottom && $top <= $lane_bottom + $::edge_band} {
+    if {$bottom >= $lane_bottom && $top <= $lane_bottom + $low_strip + $gcell} {
       set row_top [expr {$lane_bottom - ($lane_bottom - $bottom) % $gcell}]
       if {$row_top > $lane_bottom - $gcell / 2} {
         set row_top [expr {$row_top - $gcell}]
       }
       return [list $left [expr {$row_top - $gcell}] $right $row_top]
     }
-    if {$top <= $lane_top && $bottom >= $lane_top - $::edge_band} {
+    if {$top <= $lane_top && $bottom >= $lane_top - $high_strip - $gcell} {
       set row_bottom [expr {$lane_top + ($top - $lane_top) % $gcell}]
       if {$row_bottom < $lane_top + $gcell / 2} {
         set row_bottom [expr {$row_bottom + $gcell}]
@@ -285,18 +301,18 @@ proc edge_clip {box} {
   lassign $box left bottom right top
   set gcell [expr {$right - $left}]
   foreach lane $::lane_edges {
-    lassign $lane lane_left lane_bottom lane_right lane_top
+    lassign $lane lane_left lane_bottom lane_right lane_top low_strip high_strip
     if {$right <= $lane_left || $left >= $lane_right || $top <= $lane_bottom || $bottom >= $lane_top} {
       continue
     }
-    if {$bottom < $lane_bottom && $top <= $lane_bottom + $::edge_band} {
+    if {$bottom < $lane_bottom && $top <= $lane_bottom + $low_strip + $gcell} {
       set row_top [expr {$lane_bottom - ($lane_bottom - $bottom) % $gcell}]
       if {$row_top <= $bottom} {
         return {}
       }
       return [list $left $bottom $right $row_top]
     }
-    if {$top > $lane_top && $bottom >= $lane_top - $::edge_band} {
+    if {$top > $lane_top && $bottom >= $lane_top - $high_strip - $gcell} {
       set row_bottom [expr {$lane_top + ($top - $lane_top) % $gcell}]
       if {$row_bottom >= $top} {
         return {}
