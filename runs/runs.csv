@@ -109,3 +109,4 @@ lane_grt_13,2026-12-27,aa1b7d9 (lane sources of the mends),minv_lane,5_1 global 
 bench_runs_1,2026-12-28,01a7deb,minv_top and minv_lane,design bench coverage and mutants on RTL,not run,not run,not run,not run,not run,not read,not read,"CI of 723ad37 failed the design check (16 bench runs, at most 12); tests share runs by +test and +seed lists, 11 runs; design 14 of 14 and bench 14 of 14 at both levels; TONES 0x1000 and STATUS[1] under rst_n checked; mutants top 90/95% lane 97/95% unchanged; bench 48 to 62 s"
 lane_grt_14,2026-12-28,1643d7c with M6 adjustment 0.05 (then committed),minv_lane,5_1 global route (converged to 9; stage stopped by GRT-0116 in the route after its slew repair; nothing written),not read,not read,not read,"9 after 30 rounds (M6 5, M2 2, M4 2); 2080 / 151 / 26 gcells after 5 / 10 / 20 rounds against 5084 / 926 / 741 in lane_grt_13",not run,+0.8% in the slew repair,"1117 buffers inserted in 698 nets by the slew repair","tree database of lane_grt_13; overflow of lane_grt_13 over the western SRAMs and the register file, from the store data path placed beside the SRAM row; route 2 h 8 min plus 14 min pin access, slew repair 1 h 49 min; the stock script routes repaired nets without -allow_congestion, now added by the route hook; 8 threads"
 top_route_16,2026-12-28,21653d4 with the free strip read from the lane view (then committed),minv_top,5_2 route repair on the detailed route of top_grt_10 (repair failed; 12 markers),not read,not read,not read,418 at the global route (top_grt_10),"35 before the repair; 1284 / 27 / 12 after its rounds",not read,not read,"first attempt stopped at FLW-0055 on wgt_data[4], whose M4 guide ran 1.7 to 2.27 um inside lane 4 in the strip that the lane view leaves free (2.137 um); guides now moved within the view free strip plus one gcell; 84 nets rerouted, guides moved on 49, 22 via stacks removed; 0 nets below M7 over a lane; trunk unchanged; views of the mended lane after its tree; 37 min, 4.1 GB; 4 threads"
+lane_grt_15,2026-12-28,21653d4,minv_lane,5_1 global route (converged to 9; stage stopped in its setup repair; checkpoint 5_1_grt_route written; no 5_1_grt),-294.3 after setup repair on 5% of endpoints (-608.6 after slew repair; estimate),-146.1 (StTNS after repair),not read,"9 after 30 rounds (M6 5, M2 2, M4 2); 2080 / 151 / 30 / 26 gcells after 5 / 10 / 15 / 20 rounds",not run,+0.8% in the slew repair,1117 buffers inserted in 698 nets by the slew repair,"repeat of lane_grt_14 with the route hook: checkpoint written (FLW-7242) and incremental route after the slew repair passed (464 s); route 2 h 6 min plus 14 min pin access, slew repair 1 h 39 min; setup repair levelled at -294.3 ps after 226 rounds and stopped at round 850; checkpoint reads -1315.3 ps with route RC and -116.7 ps with placement RC; worst path regfile read port 1 to operand copy through the SRAM pin channel at x 177.6 um; 8 threads"
