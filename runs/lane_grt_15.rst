@@ -90,12 +90,29 @@ so the detour is inferred from those figures.
 3 Cause and next step
 =====================
 
-The likely cause is that the route clears its overflow over the western
+The tree database was counted for the cells at the SRAM row's height
+(below y = 86.16 um), by the unit in their names. They are listed below
+for the three pin channels together and for the two sides of the row.
+
+=============================  ===============  ===============  ===============
+Cells                          Pin channels     West of the row  East of the row
+=============================  ===============  ===============  ===============
+Store (``u_store``)            4,968            2,528            869
+Register file                  1,230            7,530            916
+Multiply-accumulate units      1,924            18,927           28,352
+Placement buffers              876              2,371            2,336
+Hold buffers                   1,215            1,009            352
+=============================  ===============  ===============  ===============
+
+So 4,030 cells of the register file, the units and placement's buffers
+stand in the channels that the plan gives to the SRAM wrappers, and every
+net from them to their own units crosses an SRAM or leaves by a channel's
+mouth. The likely cause is that the route clears its overflow over the western
 SRAMs and their pin channels by detours, and that the register file's read
-paths to the units east of the row pay for them. The store's data path beside the SRAM row (run lane_grt_14)
-and the buffers that placement puts into the pin channels for nets that
-only pass through them are the first causes to remove. Both are fixed in
-placement and judged at the global route. A detailed route of this
+paths to the units east of the row pay for them. The cells of other units in the pin channels and the store's data path
+beside the SRAM row (run lane_grt_14) are the first causes to remove.
+Both are fixed in placement, for example by a fence over each channel that
+only the SRAM wrappers may enter, and judged at the global route. A detailed route of this
 database would start about 300 ps short, so it was not started.
 
 4 Not checked
