@@ -47,3 +47,27 @@ create_blockage -region [list $x0 $y0 [expr {$row_x0 / double($dbu)}] $top] -max
 create_blockage -region [list [expr {$row_x1 / double($dbu)}] $y0 $x1 $top] -max_density $density
 utl::info FLW 7232 [format "place_band: %d%% density from x %.1f to %.1f um, y %.1f to %.1f um" \
   $density $x0 $x1 $y0 $y1]
+
+# SRAM pin channels
+# The placer filled the channels with cells of the register file and the
+# units (run lane_grt_15). At the band's density a channel holds about the
+# wrapper cells of its pair, which the SRAM pins hold in place, and the
+# cells that only pass through are placed elsewhere.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set srams [lsort -integer -index 0 $srams]
+foreach pair {0 1 2} {
+  set west [lindex $srams [expr {2 * $pair}]]
+  set east [lindex $srams [expr {2 * $pair + 1}]]
+  set cx0 [expr {double([lindex $west 2]) / $dbu}]
+  set cx1 [expr {double([lindex $east 0]) / $dbu}]
+  set cy0 [expr {double([lindex $west 1]) / $dbu}]
+  set cy1 [expr {double([lindex $west 3]) / $dbu}]
+  create_blockage -region [list $cx0 $cy0 $cx1 $cy1] -max_density $density
+  utl::info FLW 7233 [format "place_band: channel %d at %d%% density from x %.1f to %.1f um" $pair $density $cx0 $cx1]
+}
