@@ -80,7 +80,7 @@ $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_STAMPS)
 # repaired database stands as 3_place.
 LANE_PLACE_REPAIR_PASSES = 10
 
-$(eval $(call content_stamp,place_repair,flow/lane/place_repair.tcl flow/lane/channel_clear.tcl,PLACE_REPAIR_PASSES=$(LANE_PLACE_REPAIR_PASSES)))
+$(eval $(call content_stamp,place_repair,flow/lane/place_repair.tcl,PLACE_REPAIR_PASSES=$(LANE_PLACE_REPAIR_PASSES)))
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_STAMPS)/place_repair.sha
 	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
@@ -89,8 +89,8 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_STAMPS)/pla
 	cp $(LANE_RESULTS)/3_6_place_repair.odb $@
 
 LANE_CTS_INPUTS   = flow/lane/layout.mk flow/lane/cts.tcl flow/lane/cts_post.tcl \
-  flow/lane/scan_restitch.tcl flow/lane/channel_clear.tcl
-LANE_ROUTE_INPUTS = flow/lane/layout.mk flow/lane/grt_pre.tcl flow/lane/channel_clear.tcl
+  flow/lane/scan_restitch.tcl
+LANE_ROUTE_INPUTS = flow/lane/layout.mk flow/lane/grt_pre.tcl
 
 $(eval $(call content_stamp,cts,$(LANE_CTS_INPUTS),))
 # Setup repair at the global route's estimate works on the worst 5% of the
@@ -170,7 +170,7 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/$(LANE_ROUTED).odb
 # The repair's route has not yet converged (run lane_eco_1), so its
 # database does not feed the final stages.
 include flow/lane/eco.mk
-$(eval $(call content_stamp,eco,flow/lane/eco_clock.tcl flow/lane/eco_repair.tcl flow/lane/channel_clear.tcl,$(LANE_ECO_REPAIR_SETTINGS)))
+$(eval $(call content_stamp,eco,flow/lane/eco_clock.tcl flow/lane/eco_repair.tcl,$(LANE_ECO_REPAIR_SETTINGS)))
 $(eval $(call content_stamp,eco_route,flow/lane/eco_route.tcl,$(LANE_ECO_ROUTE_SETTINGS)))
 
 $(LANE_RESULTS)/5_2_eco.odb: $(LANE_RESULTS)/5_2_drt.odb $(LANE_STAMPS)/eco.sha

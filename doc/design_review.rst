@@ -301,6 +301,27 @@ below with their failing case, severity, fix and cover.
      - lane global route, with an overflow of 5 after 30 rounds (run
        lane_grt_2) and 0 (run lane_grt_3)
      - fixed
+   * - 20
+     - With the SRAM row in the south-east corner, the store's buses of
+       all three pairs turn west round one upper corner of the row. About
+       1,536 bus bits then need some 42 um of M4 and M6 tracks, more than
+       twice the 18 um band, where the centred row split them between two
+       corners.
+     - medium
+     - The corner row is judged by the lane's global route before it is
+       kept. The band is deepened over the first 140 um west of the row if
+       the overflow gathers there.
+     - lane global route of the corner row (run lane_grt_17)
+     - open
+   * - 21
+     - The weight read table gave 210 um for the longest wires into edges 3
+       and 5. With the row in the corner, the far channel lies about 345 um
+       from the weight pins.
+     - low
+     - The table gives the new length. About 200 ps of wire leaves more
+       than 500 ps of the cycle at SS.
+     - lane timing after the tree (run lane_grt_17)
+     - fixed
 
 3 Revisions after the first full pass
 =====================================

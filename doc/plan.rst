@@ -231,9 +231,9 @@ Edge  Register                                    Place                         
 0     request register                            spine centre                   213 um from pins
 1     request at the column tap                   spine, tap of the lane         540 um
 2     lane input port register                    lane, spine edge               60 um
-3     SRAM address, sampled by the macro          lane store                     210 um
+3     SRAM address, sampled by the macro          lane store                     345 um
 4     768-bit word captured, beat 0 selected      lane, SRAM pin channels        short
-5     lane output port register                   lane, spine edge               210 um
+5     lane output port register                   lane, spine edge               345 um
 6     OR of the four lanes of one half            spine, tap of column 1 or 2    360 um
 7     OR of the two halves, output register       top, south pins                390 um
 ====  ==========================================  =============================  ================
@@ -389,37 +389,31 @@ opposite edge, flush with the core edge and with their long side
 perpendicular to it, in three pairs whose pin edges face each other across a
 12 um channel. One macro of each pair is mirrored (MY) for this. A pair is
 16.72 + 12 + 16.72 = 45.44 um wide. The pairs stand side by side, 1.08 um
-apart, in one row of 138.5 um centred on the south edge, which leaves
-108.3 um of logic west and east of the row. The band between the SRAMs and
-the spine edge is 203.0 - 84.0 = 119.0 um deep. The wrappers sit in the pin
-channels, the compute units west and east of the row and in the band, and
-the port registers along the spine edge.
+apart, in one row of 138.5 um in the south-east corner of the core, flush
+with its east edge, which leaves 216.5 um of logic west of the row. The
+band between the SRAMs and the spine edge is 203.0 - 84.0 = 119.0 um deep.
+The wrappers sit in the pin channels, the compute units west of the row and
+in the band, and the port registers along the spine edge.
 
-The pairs were first spread along the edge, with two gaps of 106 um for
-logic between them. The logic on either side of the middle pair then had to
-cross it, above the M4 blockage of its SRAMs, and the first global route of
-the lane overflowed there (run lane_grt_1). In one row the SRAMs are passed
-only by the wiring of the store, and the logic on either side joins through
-the band.
+The SRAMs stand in one row because logic between spread pairs must cross a
+pair above its M4 blockage, where the first global route of the lane
+overflowed (run lane_grt_1). The row stands in a corner because, with the
+row centred on the edge, the multiply-accumulate units were placed on both
+sides of it, and the paths from the register file to the east side ran
+through the pin channels and over the SRAMs. The global route gave those
+nets up to five times the capacitance that placement estimated (run
+lane_grt_15), and keeping the channels clear cost 170 to 270 ps of setup
+after the placement repair (run lane_place_23).
 
 The store's buses leave the pin channels northward and turn along the top
-of the SRAM row, and the units west and east of the row reach the channels
-round its upper corners. Global placement therefore keeps a band 18 um
-deep above the row, and 12 um wide beside its upper 24 um, at 40% of the
-usual cell density. The band is a placement blockage of partial density
-that is removed after global placement, so legalization and repair do not
-see it. On the same netlist it cut the gcells over capacity after five
-and ten rounds of the global route from 3,134 and 722 to 743 and 73, and
-the route ended with none (runs lane_grt_7 and lane_grt_8).
-
-The mended lane's placer put 4,030 cells of other units into the pin
-channels (run lane_grt_15). Exclusive fences that kept each channel for the
-wrappers of its pair and the registers that feed them were tried without
-the band, since the global placer counts a blockage's filler area against
-every fence (run lane_place_22). Setup after the placement repair improved
-from -87.7 to -51.9 ps, but the global route found 15,885 gcells over
-capacity after five rounds, against 2,080 without fences, most of them over
-the SRAM row (run lane_grt_16). The fences were not kept.
+of the SRAM row, and the units west of the row reach the channels round its
+upper west corner. Global placement therefore keeps a band 18 um deep above
+the row, and 12 um wide beside its upper 24 um, at 40% of the usual cell
+density. The band is a placement blockage of partial density that is
+removed after global placement, so legalization and repair do not see it.
+With the row centred, it cut the gcells over capacity after five and ten
+rounds of the global route from 3,134 and 722 to 743 and 73, and the route
+ended with none (runs lane_grt_7 and lane_grt_8).
 
 6.2 Top
 -------

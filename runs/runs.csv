@@ -112,3 +112,5 @@ top_route_16,2026-12-28,21653d4 with the free strip read from the lane view (the
 lane_grt_15,2026-12-28,21653d4,minv_lane,5_1 global route (converged to 9; stage stopped in its setup repair; checkpoint 5_1_grt_route written; no 5_1_grt),-294.3 after setup repair on 5% of endpoints (-608.6 after slew repair; estimate),-146.1 (StTNS after repair),not read,"9 after 30 rounds (M6 5, M2 2, M4 2); 2080 / 151 / 30 / 26 gcells after 5 / 10 / 15 / 20 rounds",not run,+0.8% in the slew repair,1117 buffers inserted in 698 nets by the slew repair,"repeat of lane_grt_14 with the route hook: checkpoint written (FLW-7242) and incremental route after the slew repair passed (464 s); route 2 h 6 min plus 14 min pin access, slew repair 1 h 39 min; setup repair levelled at -294.3 ps after 226 rounds and stopped at round 850; checkpoint reads -1315.3 ps with route RC and -116.7 ps with placement RC; worst path regfile read port 1 to operand copy through the SRAM pin channel at x 177.6 um; 8 threads"
 lane_place_22,2026-12-28,da90942 with the channel fences and the density band,minv_lane,3_3 global placement (diverged; GPL-0307; nothing written),not read,not read,not read,not routed,not run,not read,2116 cells in each channel group,"exclusive region per SRAM pin channel; the global placer counted the band's filler area (about 2100 um2) as fixed area of every region, so the channels' target density was -0.31 and their overflow stayed at 1.87; stopped after 370 iterations in 3 min 7 s; band given up; 8 threads"
 lane_grt_16,2026-12-28,04ee0f6 to the global placement then c8b6c8e (SRAM channel fences without the density band),minv_lane,5_1 global route (stopped in its overflow rounds; nothing written),-353.5 placed before repair; -51.9 placed and repaired; -119.3 after the tree,-133.7 placed before repair; -0.41 placed and repaired; -32.2 after the tree,+14.1 after the tree,"15885 / 4771 gcells over capacity after 5 / 10 rounds against 2080 / 151 in lane_grt_15, over the SRAM row at x 90-270 um y 0-120 um; stopped at round 10",not run,35854 synthesized,"2116 cells and 622 taps in each channel group; 3848 cells joined the channels at the tree","synthesis again (placement settings moved out of config.mk), same area; first legalization failed (DPL-0017) until fence cells were moved onto the channel rows and 931 buffers off the SRAMs; register file spread along the top of the SRAM row; fences not kept; 8 threads"
+lane_place_23,2026-12-29,72e4ee1 (legalization hook only; channel density not applied),minv_lane,4_1 clock tree (stopped; placement read),-360.1 placed and repaired (-552.7 before repair),-9.97 placed and repaired,not read,not routed,not run,35854 synthesized,"4250 cells moved out of the pin channels and 683 off the SRAMs at the first legalization, 1778 repair buffers moved out again after the repair (-300.4 to -360.1 ps); wirelength after legalization 1.89 m (+6%); 1344 register-file and unit cells left in the channels; 7 threads"
+lane_place_24,2026-12-29,72e4ee1,minv_lane,4_1 clock tree,-259.8 placed and repaired (-415.3 before repair); -471.2 after the tree,-25.99 after the tree,+1.8 after the tree,not routed,not run,35854 synthesized,"channels at 40% density in global placement and the legalization hook: 557 cells moved out of the channels and 736 off the SRAMs; 90 register-file and unit cells in the channels; paths between the units west and east of the centred row go round it; not kept; 7 threads"

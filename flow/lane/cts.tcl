@@ -2,9 +2,6 @@
 # cts.tcl -- lane clock tree, before the tree builder
 # ============================================================================
 
-# SRAM channels at each legalization
-source flow/lane/channel_clear.tcl
-
 # Clock wire estimate
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M4 to M6 at 12 to 20.

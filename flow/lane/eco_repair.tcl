@@ -5,7 +5,6 @@
 utl::set_metrics_stage "eco_repair__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_clk.odb 5_1_grt.sdc
-source flow/lane/channel_clear.tcl
 
 set ::clock_tree_built 1
 source $::env(LANE_SDC)

@@ -2,9 +2,6 @@
 # grt_pre.tcl -- lane routing layers, capacities and repair extent
 # ============================================================================
 
-# SRAM channels at each legalization
-source flow/lane/channel_clear.tcl
-
 # Layers
 # The clock stays on M4 and above, where the resistance is lowest. Allowed
 # on M2 and M3, the router put nearly all clock wire there, among the

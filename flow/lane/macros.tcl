@@ -1,15 +1,16 @@
 # ============================================================================
-# macros.tcl -- SRAM placement along the south core edge
+# macros.tcl -- SRAM placement in the south-east corner
 # ============================================================================
 
 # Six SRAMs in three pairs, west to east in the order of the word bits
 # they hold (the generate index of their wrapper). In each pair the west
 # SRAM is mirrored (MY), so both pin edges face a 12 um channel that holds
-# the two wrappers. The pairs stand side by side in one row centred on the
-# south core edge, so that the logic west and east of the row joins over
-# it through the band below the spine edge. With the pairs spread out, the
-# wiring between the gaps crossed the middle pair and global routing
-# overflowed there. Every SRAM is flush with the south core edge.
+# the two wrappers. The pairs stand side by side in one row, flush with the
+# south and east core edges, so that the register file and the
+# multiply-accumulate units stand in one block west of the row and in the
+# band above it. With the row centred on the south edge, the units were
+# placed on both sides of it, and their paths crossed the row through the
+# pin channels and over the SRAMs (runs lane_grt_15 and lane_place_23).
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -49,10 +50,7 @@ set snap      0.108
 set spacing   1.08
 set pair_step [expr {ceil(($pair_width + $spacing) / $snap) * $snap}]
 set row_width [expr {2 * $pair_step + $pair_width}]
-set row_x     [expr {$core_lx + round(($core_ux - $core_lx - $row_width) / 2 / $snap) * $snap}]
-if {$row_x - $core_lx < 14.0} {
-  utl::error FLW 7403 [format "macros: %.2f um of logic west of the SRAM row, 14 um at least" [expr {$row_x - $core_lx}]]
-}
+set row_x     [expr {$core_lx + floor(($core_ux - $core_lx - $row_width) / $snap) * $snap}]
 set pair_x [list $row_x [expr {$row_x + $pair_step}] [expr {$row_x + 2 * $pair_step}]]
 
 foreach pair {0 1 2} {

@@ -14,7 +14,3 @@ export GPL_KEEP_OVERFLOW  = 0.3
 # usual density, where the store's buses turn (place_band.tcl).
 export PRE_GLOBAL_PLACE_TCL  = $(LANE_FLOW)/place_band.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/global_place.tcl
-
-# Each legalization first moves cells that serve no SRAM wrapper out of the
-# SRAM pin channels and off the SRAMs (channel_clear.tcl).
-export PRE_DETAIL_PLACE_TCL  = $(LANE_FLOW)/channel_clear.tcl

@@ -3,12 +3,12 @@
 # ============================================================================
 
 # The store's buses leave the SRAM pin channels northward and turn along
-# the top of the SRAM row, and the lane's west and east units reach the
-# channels round the row's outer corners. The global route overflowed
-# there, horizontally, from 24 um below to 24 um above the row's top edge
-# (run lane_grt_6). Global placement keeps 18 um above the row and 12 um
-# beside its upper 24 um at 40% of the usual cell density. The blockages are removed
-# after global placement, so that legalization and repair see none.
+# the top of the SRAM row, and the units west of the row reach the channels
+# round its upper corner. The global route overflowed there, horizontally,
+# from 24 um below to 24 um above the row's top edge (run lane_grt_6).
+# Global placement keeps 18 um above the row and 12 um beside its upper
+# 24 um at 40% of the usual cell density. The blockages are removed after
+# global placement, so that legalization and repair see none.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -37,37 +37,17 @@ set down    24.0
 set density 40
 set top [expr {double($row_y1) / $dbu}]
 set x0  [expr {double($row_x0) / $dbu - $side}]
-set x1  [expr {double($row_x1) / $dbu + $side}]
+set core    [$block getCoreArea]
+set x1  [expr {min(double($row_x1) / $dbu + $side, double([$core xMax]) / $dbu)}]
 set y0  [expr {$top - $down}]
 set y1  [expr {$top + $north}]
 
-# Band above the row, and the corners beside its upper part
+# Band above the row, and the corners beside its upper part where the row
+# leaves logic beside it
 create_blockage -region [list $x0 $top $x1 $y1] -max_density $density
 create_blockage -region [list $x0 $y0 [expr {$row_x0 / double($dbu)}] $top] -max_density $density
-create_blockage -region [list [expr {$row_x1 / double($dbu)}] $y0 $x1 $top] -max_density $density
+if {$x1 > $row_x1 / double($dbu) + $side / 2} {
+  create_blockage -region [list [expr {$row_x1 / double($dbu)}] $y0 $x1 $top] -max_density $density
+}
 utl::info FLW 7232 [format "place_band: %d%% density from x %.1f to %.1f um, y %.1f to %.1f um" \
   $density $x0 $x1 $y0 $y1]
-
-# SRAM pin channels
-# The placer filled the channels with cells of the register file and the
-# units (run lane_grt_15). At the band's density a channel holds about the
-# wrapper cells of its pair, which the SRAM pins hold in place, and the
-# cells that only pass through are placed elsewhere.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set srams [lsort -integer -index 0 $srams]
-foreach pair {0 1 2} {
-  set west [lindex $srams [expr {2 * $pair}]]
-  set east [lindex $srams [expr {2 * $pair + 1}]]
-  set cx0 [expr {double([lindex $west 2]) / $dbu}]
-  set cx1 [expr {double([lindex $east 0]) / $dbu}]
-  set cy0 [expr {double([lindex $west 1]) / $dbu}]
-  set cy1 [expr {double([lindex $west 3]) / $dbu}]
-  create_blockage -region [list $cx0 $cy0 $cx1 $cy1] -max_density $density
-  utl::info FLW 7233 [format "place_band: channel %d at %d%% density from x %.1f to %.1f um" $pair $density $cx0 $cx1]
-}

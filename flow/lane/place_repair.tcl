@@ -11,7 +11,6 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-source flow/lane/channel_clear.tcl
 estimate_parasitics -placement
 
 proc report_state { label } {
