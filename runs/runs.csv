@@ -114,3 +114,4 @@ lane_place_22,2026-12-28,da90942 with the channel fences and the density band,mi
 lane_grt_16,2026-12-28,04ee0f6 to the global placement then c8b6c8e (SRAM channel fences without the density band),minv_lane,5_1 global route (stopped in its overflow rounds; nothing written),-353.5 placed before repair; -51.9 placed and repaired; -119.3 after the tree,-133.7 placed before repair; -0.41 placed and repaired; -32.2 after the tree,+14.1 after the tree,"15885 / 4771 gcells over capacity after 5 / 10 rounds against 2080 / 151 in lane_grt_15, over the SRAM row at x 90-270 um y 0-120 um; stopped at round 10",not run,35854 synthesized,"2116 cells and 622 taps in each channel group; 3848 cells joined the channels at the tree","synthesis again (placement settings moved out of config.mk), same area; first legalization failed (DPL-0017) until fence cells were moved onto the channel rows and 931 buffers off the SRAMs; register file spread along the top of the SRAM row; fences not kept; 8 threads"
 lane_place_23,2026-12-29,72e4ee1 (legalization hook only; channel density not applied),minv_lane,4_1 clock tree (stopped; placement read),-360.1 placed and repaired (-552.7 before repair),-9.97 placed and repaired,not read,not routed,not run,35854 synthesized,"4250 cells moved out of the pin channels and 683 off the SRAMs at the first legalization, 1778 repair buffers moved out again after the repair (-300.4 to -360.1 ps); wirelength after legalization 1.89 m (+6%); 1344 register-file and unit cells left in the channels; 7 threads"
 lane_place_24,2026-12-29,72e4ee1,minv_lane,4_1 clock tree,-259.8 placed and repaired (-415.3 before repair); -471.2 after the tree,-25.99 after the tree,+1.8 after the tree,not routed,not run,35854 synthesized,"channels at 40% density in global placement and the legalization hook: 557 cells moved out of the channels and 736 off the SRAMs; 90 register-file and unit cells in the channels; paths between the units west and east of the centred row go round it; not kept; 7 threads"
+lane_grt_17,2026-12-29,463c25c (scripts equal apart from two comments),minv_lane,5_1 global route stage (5_1_grt written),-95.9 placed and repaired; -144.2 after the tree; -141.4 after slew repair and -123.7 after setup repair at the route estimate,-0.63 placed; -10.2 after the tree; -13.26 (StTNS) after the route repair,+11.3 after the tree; +14.2 after the route's hold repair,"0 after 9 rounds; 27 gcells over capacity after 5 rounds against 2080 in lane_grt_15",not run,35854 synthesized,"236859 at the route (taps included)","SRAM row in the south-east corner; wirelength 1.63 m legalized and 2.39 m routed (2.80 m in lane_grt_15); 8439 hold buffers at the tree, 257 at the route; 76 slew buffers in 49 nets; stage 38 min 50 s, peak 7.4 GB, against 4 h 49 min stopped in lane_grt_15; worst path u_recip q[17] with 53 ps of skew against it; 7 threads placement, 8 tree and route"
