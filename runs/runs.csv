@@ -115,3 +115,4 @@ lane_grt_16,2026-12-28,04ee0f6 to the global placement then c8b6c8e (SRAM channe
 lane_place_23,2026-12-29,72e4ee1 (legalization hook only; channel density not applied),minv_lane,4_1 clock tree (stopped; placement read),-360.1 placed and repaired (-552.7 before repair),-9.97 placed and repaired,not read,not routed,not run,35854 synthesized,"4250 cells moved out of the pin channels and 683 off the SRAMs at the first legalization, 1778 repair buffers moved out again after the repair (-300.4 to -360.1 ps); wirelength after legalization 1.89 m (+6%); 1344 register-file and unit cells left in the channels; 7 threads"
 lane_place_24,2026-12-29,72e4ee1,minv_lane,4_1 clock tree,-259.8 placed and repaired (-415.3 before repair); -471.2 after the tree,-25.99 after the tree,+1.8 after the tree,not routed,not run,35854 synthesized,"channels at 40% density in global placement and the legalization hook: 557 cells moved out of the channels and 736 off the SRAMs; 90 register-file and unit cells in the channels; paths between the units west and east of the centred row go round it; not kept; 7 threads"
 lane_grt_17,2026-12-29,463c25c (scripts equal apart from two comments),minv_lane,5_1 global route stage (5_1_grt written),-95.9 placed and repaired; -144.2 after the tree; -141.4 after slew repair and -123.7 after setup repair at the route estimate,-0.63 placed; -10.2 after the tree; -13.26 (StTNS) after the route repair,+11.3 after the tree; +14.2 after the route's hold repair,"0 after 9 rounds; 27 gcells over capacity after 5 rounds against 2080 in lane_grt_15",not run,35854 synthesized,"236859 at the route (taps included)","SRAM row in the south-east corner; wirelength 1.63 m legalized and 2.39 m routed (2.80 m in lane_grt_15); 8439 hold buffers at the tree, 257 at the route; 76 slew buffers in 49 nets; stage 38 min 50 s, peak 7.4 GB, against 4 h 49 min stopped in lane_grt_15; worst path u_recip q[17] with 53 ps of skew against it; 7 threads placement, 8 tree and route"
+top_grt_11,2026-12-29,36f9037,minv_top,5_2 route repair (repair failed; 27 markers),-3318.1 at SS (route estimate; scan_out[29]),-43.1,-288.1 at SS and -359.9 at FF,453 (279 on M6),"37 after the detailed route; 27 after the repair, 26 in the spine at x 500-800 um",not read,not read,"views of the corner-row lane's global route (5_1_grt of lane_grt_17, one corner a session); 882 hold buffers at the tree; wirelength 706436 um; no net below M7 over a lane; timing rests on views of an unrouted lane; 4 threads beside the lane's detailed route"
