@@ -311,7 +311,9 @@ below with their failing case, severity, fix and cover.
      - The corner row is judged by the lane's global route before it is
        kept. The band is deepened over the first 140 um west of the row if
        the overflow gathers there.
-     - lane global route of the corner row (run lane_grt_17)
+     - lane global route of the corner row, no overflow (run lane_grt_17),
+       and its detailed route, with 1,305 of 1,777 markers after five
+       rounds at that corner (run lane_drt_9)
      - open
    * - 21
      - The weight read table gave 210 um for the longest wires into edges 3

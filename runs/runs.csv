@@ -116,3 +116,4 @@ lane_place_23,2026-12-29,72e4ee1 (legalization hook only; channel density not ap
 lane_place_24,2026-12-29,72e4ee1,minv_lane,4_1 clock tree,-259.8 placed and repaired (-415.3 before repair); -471.2 after the tree,-25.99 after the tree,+1.8 after the tree,not routed,not run,35854 synthesized,"channels at 40% density in global placement and the legalization hook: 557 cells moved out of the channels and 736 off the SRAMs; 90 register-file and unit cells in the channels; paths between the units west and east of the centred row go round it; not kept; 7 threads"
 lane_grt_17,2026-12-29,463c25c (scripts equal apart from two comments),minv_lane,5_1 global route stage (5_1_grt written),-95.9 placed and repaired; -144.2 after the tree; -141.4 after slew repair and -123.7 after setup repair at the route estimate,-0.63 placed; -10.2 after the tree; -13.26 (StTNS) after the route repair,+11.3 after the tree; +14.2 after the route's hold repair,"0 after 9 rounds; 27 gcells over capacity after 5 rounds against 2080 in lane_grt_15",not run,35854 synthesized,"236859 at the route (taps included)","SRAM row in the south-east corner; wirelength 1.63 m legalized and 2.39 m routed (2.80 m in lane_grt_15); 8439 hold buffers at the tree, 257 at the route; 76 slew buffers in 49 nets; stage 38 min 50 s, peak 7.4 GB, against 4 h 49 min stopped in lane_grt_15; worst path u_recip q[17] with 53 ps of skew against it; 7 threads placement, 8 tree and route"
 top_grt_11,2026-12-29,36f9037,minv_top,5_2 route repair (repair failed; 27 markers),-3318.1 at SS (route estimate; scan_out[29]),-43.1,-288.1 at SS and -359.9 at FF,453 (279 on M6),"37 after the detailed route; 27 after the repair, 26 in the spine at x 500-800 um",not read,not read,"views of the corner-row lane's global route (5_1_grt of lane_grt_17, one corner a session); 882 hold buffers at the tree; wirelength 706436 um; no net below M7 over a lane; timing rests on views of an unrouted lane; 4 threads beside the lane's detailed route"
+lane_drt_9,2026-12-29,e1103f3 (DETAILED_ROUTE_HOURS=3.2 on the command line),minv_lane,5_2 detailed route (stopped at its budget after round 5; 5_2_drt written),-123.7 at the global route (estimate),not read,not read,0 (global route of lane_grt_17),"1777 after round 5 (61130 / 11971 / 3201 / 1777 after rounds 0 / 3 / 4 / 5); 1305 at x 150-200 um y 50-150 um by the SRAM row's upper west corner",not read,not read,"first detailed route of the mended lane, SRAM row in the corner; 2 h 55 min of rounds, peak 41.3 GB; round 6 not started by the budget; not a finished layout; 8 threads"
